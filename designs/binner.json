@@ -1,0 +1,26 @@
+{
+  "top": "binner",
+  "files": ["rtl/binner_pkg.sv", "rtl/lib/*.sv", "rtl/lane/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 12.0, "target_ns": 12.0},
+    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "binner_tb",
+    "files": ["tb/binner_model.sv", "tb/binner_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/binner_model.sv",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/binner/config.mk", "sdc": ["sdc/binner/func.sdc", "sdc/binner/shift.sdc", "sdc/binner/bist.sdc"]},
+  "goal": {"figure": "bench_tiles_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

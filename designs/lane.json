@@ -1,0 +1,25 @@
+{
+  "top": "lane",
+  "files": ["rtl/binner_pkg.sv", "rtl/lib/*.sv", "rtl/lane/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 12.0, "target_ns": 12.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "binner_tb",
+    "instance": "dut.u_lane0",
+    "files": ["rtl/top/*.sv", "tb/binner_model.sv", "tb/binner_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/binner_model.sv",
+  "macros": [],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/lane/config.mk", "sdc": ["sdc/lane/func.sdc", "sdc/lane/shift.sdc", "sdc/lane/bist.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
