@@ -9,7 +9,8 @@ touches. The rasterizer reads the clip lists through the pool port. Software
 starts the memory self-test and reads error flags over APB.
 
 All signals are active high unless their name ends in ``_n`` or is ``presetn``.
-Every output is driven from a register.
+Every output is driven from a register, except ``pool_data``, which selects
+between the capture registers of the two pools.
 
 Tiles
 -----
@@ -397,8 +398,8 @@ Counting the cycle that ends with that edge as cycle 0, ``pool_data`` carries
 the word in cycle 3 and holds it until the next read's word replaces it. One
 read can be taken in every cycle.
 
-``pool_ready`` is low while ``rst_n`` is low, until two cycles after it rises,
-and while the self-test owns either pool. A read of a node that no record has
+``pool_ready`` is low while ``rst_n`` is low, for at most four cycles after it
+rises, and while the self-test owns either pool. A read of a node that no record has
 named returns an undefined word.
 
 APB registers

@@ -1,0 +1,153 @@
+Bentong-BIN design review
+=========================
+
+The plan was reviewed against the requirements by reading alone, before any
+design work. Concrete cases were worked through it step by step (area and pins
+against the floorplan, budgets across the lane boundary and the corners, the
+clock and power plans, and the design's own hazards), and its budgets were
+recomputed. Only faults that a case could show were kept. Each was fixed in
+the specification, and each has a test or run that covers it. A later change
+to the architecture gets the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Counting only the classified fill tiles, the workload of eight
+       full-screen fills, a push and a pop gives at most 5,472 tiles in at
+       least 1,520 cycles. That is the required 3,600 per 1,000 cycles with no
+       room for any overhead, and with a 304-cycle push it drops to 3,273.
+     - high
+     - The figure counts every tile that the lanes sweep, for fills, pushes
+       and pops alike. The workload's clip window is fixed, and the ideal of
+       4,000 and the expected 3,900 are derived in the plan. A one-cycle pop
+       was considered and not taken, because the requirements fix a
+       152-cycle pop sweep and a depth per tile.
+     - workload run, ``FIGURE tiles_per_kcycle`` against the limit
+   * - R2
+     - Fill k covers 38 tiles of lane 0 and 19 of each other lane, and fill
+       k + 1 is full screen. Lanes 1 to 3 go on to k + 1 and their records
+       wait behind its marker. A shared almost-full flag then stops lane 0
+       before it finishes k, and the output never moves again.
+     - high
+     - Each lane stalls on its own FIFO's flag. Every lane writes an
+       end-of-fill mark for every fill, also for a fill with no tile in its
+       columns.
+     - testbench run of unbalanced back-to-back fills with ``bin_ready``
+       throttled, checked for completion and record order
+   * - R3
+     - At the end of a frame pool 0's pointer is 37 and the lanes hold
+       addresses 35 and 36. After ``FRAME`` the pointer restarts at 0, a lane
+       writes node 35 for tile A, and 35 grants later node 35 is written again
+       for tile B. Tile A's list is corrupted and no error is raised. The
+       clear after a self-test has the same fault.
+     - high
+     - ``FRAME`` and the clear after a self-test flush the addresses that the
+       lanes hold, and the allocator grants new ones from 0.
+     - testbench run with ``FRAME`` right after a push that leaves grants
+       held, then more links than the highest held address, every list
+       walked
+   * - R4
+     - Tile row 18 spans lines 576 to 607 but the panel ends at line 599. A
+       full-panel fill gives 32 partial tiles that should be solid, and a
+       clip reaching the bottom edge links 32 needless nodes.
+     - medium
+     - The lower corners of row 18 are taken at y = 599.
+     - testbench full-panel fill and full-panel clip push, expecting solid
+       and full tiles with no links
+   * - R5
+     - With one granted address per lane and a grant round trip of 2 to 3
+       cycles, seven partial tiles in a row in one lane take 19 cycles
+       instead of 7, and a push can run past 304 cycles.
+     - medium
+     - Each lane keeps a queue of granted addresses, one entry deeper than
+       the round trip, refilled at one address per cycle.
+     - testbench push of a full-width strip clip against the 304-cycle
+       bound, and the workload figure
+   * - R6
+     - The pool port could not refuse a read. A read in the cycle after
+       ``rst_n`` rises, or during a pool march, is silently dropped or
+       returns march data.
+     - high
+     - ``pool_ready`` is added to the pool port, on the north edge in the
+       hub's order. It is low in core reset and while the self-test owns a
+       pool.
+     - testbench pool reads across a core reset, in the first cycle after
+       it, and during a pool march
+   * - R7
+     - Software reads the self-test as idle and starts it on a store. The
+       start takes more than nine core cycles to arrive while ``hub_ready``
+       is high, a fill arrives in that window, the march overwrites it, and
+       the stream is misframed afterwards. A pool march also rewrites lists
+       that the rasterizer may still be reading.
+     - medium
+     - A self-test start is a request. The binner drops ``hub_ready``,
+       drains, and only then switches the collars. Afterwards it resets the
+       store's pointers, clears the tiles and the allocator, and raises
+       ``hub_ready``. The self-test ends the frame.
+     - testbench run starting the self-test while the hub streams, then
+       resuming traffic with every record checked
+   * - R8
+     - In scan shift the APB registers are clocked through the test clock
+       mux about 2 ns ahead of the core sinks, so a flat skew of 300 ps
+       between any two sinks cannot hold. A stock tree inside one gated lane
+       of 16,000 cells already shows about 300 ps.
+     - high
+     - The skew budget is 150 ps inside a lane and 300 ps flat in ``func``
+       and ``bist``. In ``shift`` a lockup latch sits where a chain crosses
+       between the two trees, and no chain starts or ends on an APB
+       register.
+     - our skew script per level and flat, the scan shift simulation through
+       every chain, and the clock checks in ``shift``
+   * - A
+     - A self-test start in the middle of a primitive hung the binner.
+       ``hub_ready`` fell at once, so the primitive could never complete and
+       the drain never ended.
+     - high
+     - The intake takes the primitive whole and then stops.
+     - testbench run starting the self-test after every beat of a six-edge
+       fill
+   * - B
+     - Grants in flight across ``FRAME`` could give two tiles one node, and
+       lanes that begin ``FRAME`` in different cycles could each restart the
+       allocator.
+     - high
+     - The lanes drop every grant during the ``FRAME`` sweep. The allocator
+       restarts once, at 0, after both lanes of the pair have begun and ended
+       their sweep.
+     - testbench run with ``FRAME`` right after a linking push, then more
+       links than the highest held address, every list walked
+   * - C
+     - A self-test of a bank or a store let live clip lists be overwritten,
+       because only a pool march required the rasterizer to have finished,
+       while every self-test restarts the pools.
+     - high
+     - Every self-test ends the frame and requires the rasterizer to have
+       finished, whichever memory it marches.
+     - testbench run of a bank march followed by a fill
+   * - D
+     - No mode timed hold between the APB and core registers in scan capture.
+       There ``test_mode`` is 1, ``scan_en`` is 0, one clock reaches both
+       domains, and the APB registers are clocked earlier through the test
+       clock mux.
+     - medium
+     - The shift constraints leave ``scan_en`` free, so the functional paths
+       from APB to core registers are timed on the shared clock and get hold
+       repair.
+     - timing run in ``shift``
+   * - E
+     - A reset of one domain during a self-test had no defined outcome.
+     - medium
+     - Either reset alone cancels the request and the march. A core reset
+       sets ``aborted``, and a start during a core reset is refused with
+       ``pslverr``. The minimum length of each reset is stated.
+     - testbench reset run
+
+The review also found that the edge sum over the panel needs 33 bits, and the
+plan states it.
