@@ -91,7 +91,7 @@ module edge_setup (
   assign a31 = (a_wide << 5) - a_wide;
   assign b31 = (b_wide << 5) - b_wide;
 
-  // 23B = 16B + 8B - B; the +1 of the negation goes into the free carry bit
+  // 23B is 16B + 8B - B, with the +1 of the negation in the free carry bit
   carry_save_adder #(.WIDTH(PRODUCT_WIDTH)) u_b23 (
     .a(b_wide << 4), .b(b_wide << 3), .c(~b_wide), .sum(b23_sum), .carry(b23_carry)
   );

@@ -143,7 +143,7 @@ module state_interlock #(
     end
   end
 
-  // Merge stage input: the queue head, else stage 4 with the word from the bank
+  // Merge stage input from the queue head, else from stage 4 and the bank
   logic queue_empty;
   logic push;
   logic pop;
@@ -166,7 +166,7 @@ module state_interlock #(
     end
   end
 
-  // Shift register: the head is always entry 0
+  // Shift register with the head in entry 0
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (push && (pop ? (3'(i) == queue_count - 3'd1) : (3'(i) == queue_count))) begin
