@@ -68,6 +68,7 @@ module lane
   logic        exhausted;
   logic        done;
   logic        almost_full;
+  logic        fill_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -256,7 +257,7 @@ module lane
     .tile_fill          (tile_fill),
     .tile_payload       ({tile_tag, tile_end_only, tile_last, tile_first, tile_class, tile_op}),
     .room               (room),
-    .record_almost_full (almost_full),
+    .record_almost_full (fill_hold),
     .state_read         (state_read),
     .state_read_addr    (state_read_addr),
     .read_data          (read_data),
@@ -348,6 +349,10 @@ module lane
     .link_data      (link_data),
     .busy           (link_busy)
   );
+
+  // Fill tiles wait until every node write has landed. A record can name a node as soon as the tile's state is
+  // written, but the node itself may still sit in the allocator's write buffer behind the other lane's writes.
+  assign fill_hold = almost_full || link_busy;
 
   // Records
   logic end_pending;
