@@ -13,7 +13,9 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3",
+                  "+test=classify", "+test=directed",
+                  "+test=selftest", "+test=resets", "+test=reset_offsets"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/binner_model.sv",

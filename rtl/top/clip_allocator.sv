@@ -139,8 +139,11 @@ module clip_allocator
   assign pool_write      = buffer_empty != 2'b11;
   assign buffer_pop[0]   = pool_write && !write_lane;
   assign buffer_pop[1]   = pool_write && write_lane;
-  assign pool_write_addr = buffer_head[write_lane][BUFFER_WIDTH-1:32];
-  assign pool_write_data = buffer_head[write_lane][31:0];
+  logic [BUFFER_WIDTH-1:0] write_entry;
+
+  assign write_entry     = buffer_head[write_lane];
+  assign pool_write_addr = write_entry[BUFFER_WIDTH-1:32];
+  assign pool_write_data = write_entry[31:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -109,17 +109,21 @@ module record_merge
   assign done_next  = done | take_end;
   assign marker_pop = marker_sent && &done_next;
 
+  logic [ENTRY_WIDTH-1:0] head_word;
+
   always_comb begin
     beat_push = 1'b0;
     beat_data = '0;
+    head_word = '0;
     if (!marker_sent) begin
       beat_push       = !marker_empty && output_open;
       beat_data[31:0] = {RECORD_MARKER, 14'd0, marker_head};
     end else begin
       beat_push = |take_tile;
       for (int lane = 0; lane < LANES; lane++) begin
+        head_word = entry_head[lane];
         if (take_tile[lane]) begin
-          beat_data[32*lane +: 32] = {RECORD_TILE, 2'b00, entry_head[lane][27:0]};
+          beat_data[32*lane +: 32] = {RECORD_TILE, 2'b00, head_word[27:0]};
         end
       end
     end

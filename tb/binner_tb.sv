@@ -1,0 +1,1663 @@
+// Self-checking top-level testbench of the binner
+module binner_tb;
+  import binner_model_pkg::*;
+
+  localparam int SCAN_CHAINS = binner_pkg::SCAN_CHAINS;
+
+  localparam bit [11:0] REGISTER_ID = 12'h000;
+  localparam bit [11:0] REGISTER_STATUS = 12'h004;
+  localparam bit [11:0] REGISTER_ERROR = 12'h008;
+  localparam bit [11:0] REGISTER_BIST_START = 12'h010;
+  localparam bit [11:0] REGISTER_BIST_STATUS = 12'h014;
+  localparam bit [31:0] ID_VALUE = 32'h4249_4E01;
+
+  // 4 pclk and 4 clk periods, counted in pclk periods
+  localparam int WRITE_WAIT_LIMIT = 7;
+
+  localparam realtime PCLK_HALF = 10.0;
+  localparam realtime PCLK_PHASE = 3.7;
+
+  localparam int MARCH_512_CYCLES = 5000;
+
+  class random_source;
+    longint unsigned state;
+
+    function new(longint unsigned seed);
+      state = seed * 64'h9E37_79B9_7F4A_7C15 + 64'h2545_F491_4F6C_DD1D;
+      if (state == 0)
+        state = 1;
+    endfunction
+
+    function int unsigned word();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state[63:32];
+    endfunction
+
+    function int range(int low, int high);
+      int unsigned span;
+      span = 32'(high - low + 1);
+      return low + int'(word() % span);
+    endfunction
+
+    function bit chance(int percent);
+      return range(0, 99) < percent;
+    endfunction
+  endclass
+
+  class walk;
+    bit [9:0] address;
+    bit [3:0] remaining;
+    bit [15:0] clip[LEVELS];
+    bit [15:0] fill_id;
+    int tile;
+    int steps;
+  endclass
+
+  // Ports
+  logic clk = 0;
+  logic pclk = 0;
+  logic rst_n = 0;
+  logic presetn = 0;
+  logic hub_valid = 0;
+  logic hub_ready;
+  logic [63:0] hub_data = '0;
+  logic bin_valid;
+  logic bin_ready = 0;
+  logic [127:0] bin_data;
+  logic pool_read = 0;
+  logic pool_ready;
+  logic [9:0] pool_addr = '0;
+  logic [31:0] pool_data;
+  logic psel = 0;
+  logic penable = 0;
+  logic pwrite = 0;
+  logic [11:0] paddr = '0;
+  logic [31:0] pwdata = '0;
+  logic [31:0] prdata;
+  logic pready;
+  logic pslverr;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  binner dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .hub_valid(hub_valid),
+    .hub_ready(hub_ready),
+    .hub_data(hub_data),
+    .bin_valid(bin_valid),
+    .bin_ready(bin_ready),
+    .bin_data(bin_data),
+    .pool_read(pool_read),
+    .pool_ready(pool_ready),
+    .pool_addr(pool_addr),
+    .pool_data(pool_data),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .paddr(paddr),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run settings
+  string test_name = "workload";
+  int seed = 1;
+  realtime clk_half = 6.0;
+  bit failed = 0;
+  bit checks_on = 0;
+  int cycle = 0;
+
+  random_source stimulus_random = new(1);
+  random_source ready_random = new(2);
+  random_source hub_random = new(3);
+  random_source pool_random = new(4);
+
+  binner_model model = new();
+  binner_model plan = new();
+
+  function automatic void fail(string reason);
+    if (!failed) begin
+      failed = 1;
+      $display("BENCH FAIL %s (time %0.1f ns, clk cycle %0d, test %s)", reason, $realtime, cycle, test_name);
+      $finish;
+    end
+  endfunction
+
+  // Clocks
+  initial begin
+    real period;
+    period = 12.0;
+    void'($value$plusargs("period_ns=%f", period));
+    clk_half = period / 2.0;
+    forever #(clk_half) clk = ~clk;
+  end
+
+  initial begin
+    #(PCLK_PHASE);
+    forever #(PCLK_HALF) pclk = ~pclk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Hub stream
+  stream_primitive hub_queue[$];
+  stream_primitive hub_current = null;
+  stream_primitive taken_primitive = null;
+  int hub_index = 0;
+  bit hub_move = 0;
+  bit hub_hold = 0;
+  int hub_gap_percent = 0;
+  int first_header_cycle = -1;
+  int tiles_swept = 0;
+  bit [15:0] next_id = 16'h0100;
+  int header_cycle[int];
+
+  bit clear_pending = 0;
+  realtime clear_time = 0.0;
+
+  fill_expect expected[$];
+  fill_expect current_fill = null;
+
+  // A self-test clears the tiles after every primitive whose header came before the
+  // BIST_START write completed, and before any header after it.
+  function automatic void settle_clear(realtime deadline);
+    if (clear_pending && clear_time < deadline && taken_primitive == null) begin
+      model.clear();
+      clear_pending = 0;
+    end
+  endfunction
+
+  function automatic void primitive_taken(stream_primitive p);
+    fill_expect fill;
+    tiles_swept += (p.op == OP_FILL) ? p.box_tiles() : TILES;
+    fill = model.apply(p);
+    if (fill != null)
+      expected.push_back(fill);
+  endfunction
+
+  function automatic void beat_taken(realtime edge_time);
+    if (hub_index == 0) begin
+      settle_clear(edge_time);
+      taken_primitive = hub_current;
+      header_cycle[int'(hub_current.id)] = cycle;
+      if (first_header_cycle < 0)
+        first_header_cycle = cycle;
+    end
+    hub_index++;
+    if (hub_index == hub_current.beats()) begin
+      taken_primitive = null;
+      primitive_taken(hub_current);
+      hub_current = null;
+      hub_index = 0;
+    end else if (hub_current.pause_after == hub_index - 1) begin
+      hub_hold = 1;
+    end
+  endfunction
+
+  function automatic void hub_step();
+    if (hub_move) begin
+      hub_move = 0;
+      hub_valid = 0;
+      beat_taken($realtime - clk_half);
+    end
+    if (!hub_valid && !hub_hold) begin
+      if (hub_current == null && hub_queue.size() > 0) begin
+        hub_current = hub_queue.pop_front();
+        hub_index = 0;
+      end
+      if (hub_current != null && !(hub_gap_percent > 0 && hub_random.chance(hub_gap_percent))) begin
+        hub_valid = 1;
+        hub_data = hub_current.beat(hub_index);
+      end
+    end
+    hub_move = hub_valid && hub_ready && rst_n;
+  endfunction
+
+  // Bin records
+  bit bin_hold = 0;
+  bit [127:0] bin_last = '0;
+  int bin_ready_percent = 100;
+  int last_record_cycle = 0;
+  int record_cycle[int];
+  int records_received = 0;
+
+  // Clip-list walks
+  walk walk_queue[$];
+  walk walk_slot[4];
+  bit walk_waiting[4];
+  int walk_next = 0;
+  int read_due[$];
+  int read_slot[$];
+  bit pool_have_word = 0;
+  bit [31:0] pool_word = '0;
+  int pool_noise_percent = 0;
+  int walks_done = 0;
+  int nodes_read = 0;
+
+  function automatic void start_walk(bit [9:0] head, bit [3:0] linked, fill_expect fill, int tile);
+    walk w;
+    w = new();
+    w.address = head;
+    w.remaining = linked;
+    w.fill_id = fill.id;
+    w.tile = tile;
+    w.steps = 0;
+    for (int k = 0; k < LEVELS; k++)
+      w.clip[k] = fill.clip[tile][k];
+    walk_queue.push_back(w);
+  endfunction
+
+  function automatic bit walker_idle();
+    bit idle;
+    idle = walk_queue.size() == 0;
+    for (int s = 0; s < 4; s++)
+      if (walk_slot[s] != null)
+        idle = 0;
+    return idle;
+  endfunction
+
+  function automatic void walk_step(int slot, bit [31:0] word);
+    walk w;
+    int node_level;
+    w = walk_slot[slot];
+    walk_waiting[slot] = 0;
+    w.steps++;
+    nodes_read++;
+    node_level = int'(word[17:16]);
+    if (word[31:29] != 0)
+      fail($sformatf("fill %04h tile %0d: node %03h reads %08h, bits 31:29 not 0", w.fill_id, w.tile, w.address, word));
+    if (w.remaining[node_level]) begin
+      if (word[15:0] != w.clip[node_level])
+        fail($sformatf("fill %04h tile (%0d,%0d): level %0d met at node %03h with clip %04h, expected %04h",
+                       w.fill_id, w.tile % 32, w.tile / 32, node_level, w.address, word[15:0], w.clip[node_level]));
+      w.remaining[node_level] = 0;
+    end
+    if (w.remaining == 0) begin
+      walk_slot[slot] = null;
+      walks_done++;
+    end else if (!word[28]) begin
+      fail($sformatf("fill %04h tile (%0d,%0d): list ends at node %03h before levels %b were met",
+                     w.fill_id, w.tile % 32, w.tile / 32, w.address, w.remaining));
+    end else if (w.steps > 1024) begin
+      fail($sformatf("fill %04h tile %0d: walk longer than 1024 nodes", w.fill_id, w.tile));
+    end else begin
+      w.address = word[27:18];
+    end
+  endfunction
+
+  function automatic void pool_step();
+    int request;
+    if (rst_n && read_due.size() > 0 && read_due[0] == cycle) begin
+      int slot;
+      slot = read_slot.pop_front();
+      void'(read_due.pop_front());
+      if (checks_on && $isunknown(pool_data))
+        fail("pool_data unknown in the cycle of a read's word");
+      pool_word = pool_data;
+      pool_have_word = 1;
+      if (slot >= 0)
+        walk_step(slot, pool_data);
+    end else if (rst_n && checks_on && pool_have_word && pool_data !== pool_word) begin
+      fail($sformatf("pool_data changed from %08h to %08h with no read due", pool_word, pool_data));
+    end
+
+    for (int s = 0; s < 4; s++)
+      if (walk_slot[s] == null && walk_queue.size() > 0) begin
+        walk_slot[s] = walk_queue.pop_front();
+        walk_waiting[s] = 0;
+      end
+
+    request = -1;
+    for (int i = 0; i < 4; i++) begin
+      int s;
+      s = (walk_next + i) % 4;
+      if (request < 0 && walk_slot[s] != null && !walk_waiting[s])
+        request = s;
+    end
+    if (request >= 0) begin
+      pool_read = 1;
+      pool_addr = walk_slot[request].address;
+    end else if (pool_noise_percent > 0 && pool_random.chance(pool_noise_percent)) begin
+      pool_read = 1;
+      pool_addr = 10'(pool_random.word());
+    end else begin
+      pool_read = 0;
+    end
+    if (pool_read && pool_ready && rst_n) begin
+      read_due.push_back(cycle + 3);
+      read_slot.push_back(request);
+      if (request >= 0) begin
+        walk_waiting[request] = 1;
+        walk_next = (request + 1) % 4;
+      end
+    end
+  endfunction
+
+  function automatic void tile_record(bit [31:0] slot);
+    int tx;
+    int ty;
+    int t;
+    int depth;
+    bit partial;
+    bit [3:0] linked;
+    bit [3:0] certain;
+    tx = int'(slot[4:0]);
+    ty = int'(slot[9:5]);
+    partial = slot[10];
+    depth = int'(slot[13:11]);
+    linked = slot[17:14];
+    if (current_fill == null) begin
+      fail($sformatf("tile record %08h before any marker", slot));
+      return;
+    end
+    if (slot[29:28] != 0)
+      fail($sformatf("tile record %08h has bits 29:28 set", slot));
+    if (ty > 18)
+      fail($sformatf("tile record %08h names row %0d", slot, ty));
+    t = tile_number(tx, ty);
+    if (!current_fill.wanted[t])
+      fail($sformatf("fill %04h: record %08h for tile (%0d,%0d), which the fill rejects", current_fill.id, slot, tx, ty));
+    if (current_fill.seen[t])
+      fail($sformatf("fill %04h: tile (%0d,%0d) sent twice", current_fill.id, tx, ty));
+    current_fill.seen[t] = 1;
+    current_fill.received++;
+
+    // A level that the model could not decide must agree with the first record that showed it
+    certain = ~current_fill.unsure[t];
+    for (int k = 0; k < LEVELS; k++)
+      if (current_fill.unsure[t][k] && model.serial[t][k] == current_fill.serial[t][k] && !model.unsure[t][k]) begin
+        certain[k] = 1;
+        current_fill.linked[t][k] = model.level[t][k] == LINKED;
+      end
+    if (partial != current_fill.partial[t] || depth != current_fill.depth || ((linked ^ current_fill.linked[t]) & certain) != 0)
+      fail($sformatf("fill %04h tile (%0d,%0d): expected partial %0d depth %0d linked %b (unsure %b), seen partial %0d depth %0d linked %b",
+                     current_fill.id, tx, ty, current_fill.partial[t], current_fill.depth, current_fill.linked[t],
+                     ~certain, partial, depth, linked));
+    for (int k = 0; k < LEVELS; k++)
+      if (!certain[k])
+        model.resolve(t, k, current_fill.serial[t][k], linked[k]);
+    if (linked != 0)
+      start_walk(slot[27:18], linked, current_fill, t);
+  endfunction
+
+  function automatic void marker(bit [31:0] slot);
+    if (slot[29:16] != 0)
+      fail($sformatf("marker %08h has bits 29:16 set", slot));
+    if (current_fill != null && !current_fill.complete())
+      fail($sformatf("fill %04h ended with %0d of its %0d records", current_fill.id, current_fill.received, current_fill.count));
+    if (expected.size() == 0) begin
+      fail($sformatf("marker %04h with no fill due", slot[15:0]));
+      return;
+    end
+    current_fill = expected.pop_front();
+    if (current_fill.id != slot[15:0])
+      fail($sformatf("marker %04h where fill %04h was due", slot[15:0], current_fill.id));
+  endfunction
+
+  function automatic void bin_beat(bit [127:0] data);
+    int records;
+    records = 0;
+    if (data[31:30] == 2'd1) begin
+      if (data[63:62] != 0 || data[95:94] != 0 || data[127:126] != 0)
+        fail($sformatf("marker beat %032h with slots 1 to 3 not empty", data));
+      marker(data[31:0]);
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        bit [31:0] slot;
+        slot = data[32 * i +: 32];
+        case (slot[31:30])
+          2'd1: fail($sformatf("marker in slot %0d of beat %032h", i, data));
+          2'd2: begin
+            tile_record(slot);
+            records++;
+          end
+          2'd3: fail($sformatf("slot %0d of beat %032h has kind 3", i, data));
+          default: ;
+        endcase
+      end
+      if (records == 0)
+        fail("bin beat with no record");
+    end
+    if (current_fill != null)
+      record_cycle[int'(current_fill.id)] = cycle + 1;
+    records_received += records;
+  endfunction
+
+  function automatic void bin_step();
+    if (rst_n && checks_on && bin_hold && !(bin_valid && bin_data == bin_last))
+      fail("bin_valid or bin_data changed before the beat moved");
+    bin_ready = bin_ready_percent >= 100 || ready_random.chance(bin_ready_percent);
+    if (rst_n && checks_on) begin
+      if (bin_valid && $isunknown(bin_data))
+        fail("bin_data unknown while bin_valid is high");
+      if (bin_valid && bin_ready) begin
+        bin_beat(bin_data);
+        last_record_cycle = cycle + 1;
+      end
+      bin_hold = bin_valid && !bin_ready;
+      bin_last = bin_data;
+    end
+  endfunction
+
+  // One fixed order per cycle: the hub first, so that a fill is expected before its marker is read
+  always @(negedge clk)
+    if (!failed) begin
+      hub_step();
+      bin_step();
+      pool_step();
+    end
+
+  // Resets
+  int core_up = 0;
+  int hub_low_run = 0;
+  int longest_hub_low = 0;
+  realtime presetn_fall = -1.0;
+
+  always @(negedge rst_n) begin
+    hub_queue.delete();
+    hub_current = null;
+    taken_primitive = null;
+    hub_index = 0;
+    hub_move = 0;
+    hub_valid = 0;
+    hub_hold = 0;
+    model.reset();
+    plan.reset();
+    expected.delete();
+    current_fill = null;
+    clear_pending = 0;
+    bin_hold = 0;
+    walk_queue.delete();
+    for (int s = 0; s < 4; s++)
+      walk_slot[s] = null;
+    read_due.delete();
+    read_slot.delete();
+    pool_have_word = 0;
+    if (checks_on) begin
+      #0.5;
+      if (!rst_n && (hub_ready || bin_valid || pool_ready))
+        fail("hub_ready, bin_valid or pool_ready not low after rst_n fell");
+    end
+  end
+
+  always @(negedge presetn) begin
+    presetn_fall = $realtime;
+    psel = 0;
+    penable = 0;
+    if (checks_on) begin
+      #0.5;
+      if (!presetn && pready)
+        fail("pready not low after presetn fell");
+    end
+  end
+
+  always @(negedge clk) begin
+    core_up = rst_n ? core_up + 1 : 0;
+    if (checks_on) begin
+      if ($isunknown({hub_ready, bin_valid, pool_ready}))
+        fail("hub_ready, bin_valid or pool_ready unknown");
+      if (!rst_n && (hub_ready || bin_valid || pool_ready))
+        fail("hub_ready, bin_valid or pool_ready high while rst_n is low");
+      if (rst_n && core_up <= 2 && pool_ready)
+        fail("pool_ready high within two cycles of the rst_n release");
+    end
+    if (rst_n && !hub_ready) begin
+      hub_low_run++;
+      if (hub_low_run > longest_hub_low)
+        longest_hub_low = hub_low_run;
+    end else begin
+      hub_low_run = 0;
+    end
+  end
+
+  always @(negedge pclk) begin
+    if (checks_on) begin
+      if ($isunknown({pready, pslverr}))
+        fail("pready or pslverr unknown");
+      if (!presetn && pready)
+        fail("pready high while presetn is low");
+      if (psel && penable && pready && $isunknown(prdata))
+        fail("prdata unknown in a completing access");
+    end
+  end
+
+  // Pool ownership by the self-test
+  int pool_low_run = 0;
+  int longest_pool_low = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && !pool_ready) begin
+      pool_low_run++;
+      if (pool_low_run > longest_pool_low)
+        longest_pool_low = pool_low_run;
+    end else begin
+      pool_low_run = 0;
+    end
+  end
+
+  // APB master
+  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] data, input int wait_limit,
+                            input bit immediate, output bit [31:0] read_data, output bit error, output bit done,
+                            output int waits);
+    realtime sampled;
+    done = 0;
+    error = 0;
+    read_data = '0;
+    waits = 0;
+    if (!immediate)
+      @(negedge pclk);
+    psel = 1;
+    penable = 0;
+    pwrite = write;
+    paddr = address;
+    pwdata = data;
+    if (immediate)
+      @(posedge pclk);
+    @(negedge pclk);
+    if (!presetn || !psel) begin
+      psel = 0;
+      return;
+    end
+    penable = 1;
+    forever begin
+      if (!presetn || !psel) begin
+        psel = 0;
+        penable = 0;
+        return;
+      end
+      if (pready)
+        break;
+      waits++;
+      if (waits > wait_limit)
+        fail($sformatf("APB %s of %03h: pready low for %0d cycles", write ? "write" : "read", address, waits));
+      @(negedge pclk);
+    end
+    sampled = $realtime;
+    read_data = prdata;
+    error = pslverr;
+    done = 1;
+    if (write && address == REGISTER_BIST_START && !pslverr && data[7:0] != 0) begin
+      clear_pending = 1;
+      clear_time = $realtime + PCLK_HALF;
+    end
+    @(negedge pclk);
+    psel = 0;
+    penable = 0;
+    if (presetn_fall > sampled)
+      done = 0;
+  endtask
+
+  task automatic apb_read(input bit [11:0] address, output bit [31:0] value, input bit expect_error = 0);
+    bit error;
+    bit done;
+    int waits;
+    apb_access(0, address, '0, 0, 0, value, error, done, waits);
+    if (!done)
+      fail($sformatf("APB read of %03h did not complete", address));
+    if (error != expect_error)
+      fail($sformatf("APB read of %03h: pslverr %0d, expected %0d", address, error, expect_error));
+  endtask
+
+  task automatic apb_write(input bit [11:0] address, input bit [31:0] value, input bit expect_error = 0);
+    bit [31:0] unused;
+    bit error;
+    bit done;
+    int waits;
+    apb_access(1, address, value, WRITE_WAIT_LIMIT, 0, unused, error, done, waits);
+    if (!done)
+      fail($sformatf("APB write of %03h did not complete", address));
+    if (error != expect_error)
+      fail($sformatf("APB write of %08h to %03h: pslverr %0d, expected %0d", value, address, error, expect_error));
+  endtask
+
+  // Waiting
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic bit quiet();
+    return hub_queue.size() == 0 && hub_current == null && !hub_valid && expected.size() == 0
+        && (current_fill == null || current_fill.complete()) && walker_idle();
+  endfunction
+
+  task automatic wait_quiet(int limit = 40000);
+    int waited;
+    waited = 0;
+    while (!quiet()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        string state;
+        state = $sformatf("%0d primitives queued, %0d fills due", hub_queue.size() + (hub_current != null), expected.size());
+        if (current_fill != null)
+          state = {state, $sformatf(", fill %04h has %0d of %0d records", current_fill.id, current_fill.received, current_fill.count)};
+        if (!walker_idle())
+          state = {state, ", clip-list walks pending"};
+        fail({"stream stalled: ", state});
+      end
+    end
+  endtask
+
+  task automatic wait_hub_ready(int limit);
+    int waited;
+    waited = 0;
+    while (!(rst_n && hub_ready)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("hub_ready still low after %0d cycles", limit));
+    end
+  endtask
+
+  // Primitives
+  function automatic stream_primitive make(bit [1:0] op, int x_min = 0, int x_max = 31, int y_min = 0, int y_max = 18);
+    stream_primitive p;
+    p = new(op, next_id, x_min, x_max, y_min, y_max);
+    next_id++;
+    return p;
+  endfunction
+
+  function automatic void send(stream_primitive p);
+    void'(plan.apply(p));
+    hub_queue.push_back(p);
+  endfunction
+
+  function automatic void send_op(bit [1:0] op);
+    send(make(op));
+  endfunction
+
+  function automatic stream_primitive window_clip(int left = 100, int right = 900, int top = 100, int bottom = 500);
+    stream_primitive p;
+    p = make(OP_PUSH, left / 32, right / 32, top / 32, bottom / 32);
+    p.add_rectangle(left, right, top, bottom);
+    return p;
+  endfunction
+
+  function automatic stream_primitive panel_fill(bit [1:0] op);
+    stream_primitive p;
+    p = make(op);
+    p.add_rectangle(0, 1023, 0, 599);
+    return p;
+  endfunction
+
+  // Convex polygon around a centre, with vertices at spread angles
+  function automatic void add_polygon(stream_primitive p, int sides, real centre_x, real centre_y, real radius_x, real radius_y);
+    real angle[8];
+    longint vx[8];
+    longint vy[8];
+    real start;
+    start = real'(stimulus_random.range(0, 6283)) / 1000.0;
+    for (int i = 0; i < sides; i++) begin
+      real jitter;
+      jitter = real'(stimulus_random.range(-300, 300)) / 1000.0;
+      angle[i] = start + (real'(i) + jitter * 0.9) * 6.2831853 / real'(sides);
+      vx[i] = longint'(centre_x + radius_x * $cos(angle[i]));
+      vy[i] = longint'(centre_y + radius_y * $sin(angle[i]));
+    end
+    for (int i = 0; i < sides; i++) begin
+      longint x1;
+      longint y1;
+      longint x2;
+      longint y2;
+      longint a;
+      longint b;
+      longint c;
+      real centre_value;
+      x1 = vx[i];
+      y1 = vy[i];
+      x2 = vx[(i + 1) % sides];
+      y2 = vy[(i + 1) % sides];
+      a = y1 - y2;
+      b = x2 - x1;
+      c = x1 * y2 - x2 * y1;
+      centre_value = real'(a) * centre_x + real'(b) * centre_y + real'(c);
+      if (centre_value < 0.0) begin
+        a = -a;
+        b = -b;
+        c = -c;
+      end
+      p.add_edge(a, b, c);
+    end
+  endfunction
+
+  // Convex region cut by tangents to an ellipse. Coefficients of every size, the small ones
+  // putting many tile corners within a few units of an edge's threshold.
+  function automatic void add_tangents(stream_primitive p, int count, real centre_x, real centre_y, real radius_x, real radius_y);
+    for (int k = 0; k < count; k++) begin
+      real angle;
+      real scale;
+      longint a;
+      longint b;
+      longint px;
+      longint py;
+      angle = real'(stimulus_random.range(0, 6283)) / 1000.0;
+      scale = real'(1 << stimulus_random.range(0, 14)) * (1.0 + real'(stimulus_random.range(0, 999)) / 1000.0);
+      a = longint'(-scale * $cos(angle));
+      b = longint'(-scale * $sin(angle));
+      if (a > 32767)
+        a = 32767;
+      if (a < -32768)
+        a = -32768;
+      if (b > 32767)
+        b = 32767;
+      if (b < -32768)
+        b = -32768;
+      px = longint'(centre_x + radius_x * $cos(angle));
+      py = longint'(centre_y + radius_y * $sin(angle));
+      p.add_edge(a, b, -(a * px + b * py) + stimulus_random.range(-3, 3));
+    end
+  endfunction
+
+  function automatic void add_random_edges(stream_primitive p, int count);
+    int style;
+    style = stimulus_random.range(0, 11);
+    if (style >= 10) begin
+      add_tangents(p, count, real'(stimulus_random.range(0, 1023)), real'(stimulus_random.range(0, 599)),
+                   real'(stimulus_random.range(20, 700)), real'(stimulus_random.range(20, 450)));
+      return;
+    end
+    if (style <= 3 && count >= 3) begin
+      add_polygon(p, count, real'(stimulus_random.range(-200, 1200)), real'(stimulus_random.range(-150, 750)),
+                  real'(stimulus_random.range(10, 900)), real'(stimulus_random.range(10, 700)));
+      return;
+    end
+    for (int k = 0; k < count; k++) begin
+      int kind;
+      longint a;
+      longint b;
+      longint c;
+      kind = (style <= 5) ? 0 : stimulus_random.range(0, 4);
+      case (kind)
+        0: begin
+          longint x;
+          longint y;
+          a = stimulus_random.range(-2000, 2000);
+          b = stimulus_random.range(-2000, 2000);
+          x = stimulus_random.range(-64, 1088);
+          y = stimulus_random.range(-64, 664);
+          c = -(a * x + b * y);
+        end
+        1: begin
+          // a tile or panel boundary, give or take one pixel
+          int bound;
+          bit vertical;
+          vertical = stimulus_random.chance(50);
+          bound = vertical ? 32 * stimulus_random.range(0, 32) : 32 * stimulus_random.range(0, 19);
+          if (!vertical && stimulus_random.chance(30))
+            bound = 599;
+          bound += stimulus_random.range(-1, 1);
+          a = vertical ? 1 : 0;
+          b = vertical ? 0 : 1;
+          c = -bound;
+          if (stimulus_random.chance(50)) begin
+            a = -a;
+            b = -b;
+            c = bound;
+          end
+        end
+        2: begin
+          // largest coefficients, for the 33-bit sum
+          a = stimulus_random.chance(50) ? 32767 : -32768;
+          b = stimulus_random.chance(50) ? 32767 : -32768;
+          case (stimulus_random.range(0, 3))
+            0: c = 2147483647;
+            1: c = -2147483648;
+            2: c = longint'($signed(stimulus_random.word()));
+            default: c = -(a * stimulus_random.range(0, 1023) + b * stimulus_random.range(0, 599));
+          endcase
+        end
+        3: begin
+          // constant edges
+          a = 0;
+          b = 0;
+          c = stimulus_random.chance(60) ? stimulus_random.range(0, 5) : -stimulus_random.range(1, 5);
+        end
+        default: begin
+          // the last edge reversed, or a copy of it
+          if (k > 0) begin
+            bit flip;
+            flip = stimulus_random.chance(70);
+            a = flip ? -p.a[k - 1] : p.a[k - 1];
+            b = flip ? -p.b[k - 1] : p.b[k - 1];
+            c = flip ? -p.c[k - 1] : p.c[k - 1];
+          end else begin
+            a = 1;
+            b = 1;
+            c = -stimulus_random.range(0, 1600);
+          end
+        end
+      endcase
+      p.add_edge(a, b, c);
+    end
+  endfunction
+
+  function automatic stream_primitive random_primitive(bit [1:0] op);
+    stream_primitive p;
+    int x_min;
+    int x_max;
+    int y_min;
+    int y_max;
+    int box;
+    box = stimulus_random.range(0, 9);
+    if (box <= 3 || op == OP_POP || op == OP_FRAME) begin
+      x_min = 0;
+      x_max = 31;
+      y_min = 0;
+      y_max = stimulus_random.chance(30) ? stimulus_random.range(18, 31) : 18;
+    end else if (box == 4) begin
+      x_min = stimulus_random.range(1, 31);
+      x_max = stimulus_random.range(0, x_min - 1);
+      y_min = stimulus_random.range(0, 31);
+      y_max = stimulus_random.range(0, 31);
+    end else if (box == 5) begin
+      x_min = stimulus_random.range(0, 31);
+      x_max = stimulus_random.range(0, 31);
+      y_min = stimulus_random.range(19, 31);
+      y_max = stimulus_random.range(0, 31);
+    end else begin
+      x_min = stimulus_random.range(0, 31);
+      x_max = stimulus_random.range(x_min, 31);
+      y_min = stimulus_random.range(0, 18);
+      y_max = stimulus_random.range(y_min, 31);
+    end
+    p = make(op, x_min, x_max, y_min, y_max);
+    add_random_edges(p, stimulus_random.range(0, 8));
+    return p;
+  endfunction
+
+  // Clips mostly span the panel, so that later fills find linked levels
+  function automatic stream_primitive random_clip();
+    stream_primitive p;
+    if (stimulus_random.chance(25))
+      return random_primitive(OP_PUSH);
+    p = make(OP_PUSH);
+    add_polygon(p, stimulus_random.range(3, 8), real'(stimulus_random.range(200, 800)), real'(stimulus_random.range(100, 500)),
+                real'(stimulus_random.range(150, 700)), real'(stimulus_random.range(100, 450)));
+    return p;
+  endfunction
+
+  function automatic stream_primitive malformed_primitive();
+    stream_primitive p;
+    p = make(2'(stimulus_random.range(0, 3)));
+    for (int k = stimulus_random.range(9, 15); k > 0; k--)
+      p.add_edge(longint'($signed(stimulus_random.word())), longint'($signed(stimulus_random.word())),
+                 longint'($signed(stimulus_random.word())));
+    return p;
+  endfunction
+
+  // Checks
+  // An empty fill can overtake a sweep, so a full-panel fill goes first and the empty
+  // fill's marker then follows every tile of the primitives before.
+  task automatic fence();
+    send(make(OP_FILL));
+    send(make(OP_FILL, 1, 0, 0, 18));
+    wait_quiet();
+    cycles(24);
+  endtask
+
+  task automatic check_error(string where);
+    bit [31:0] value;
+    fence();
+    apb_read(REGISTER_ERROR, value);
+    if (value[31:5] != 0 || !model.error_matches(value[4:0]))
+      fail($sformatf("%s: ERROR reads %05b, expected %05b (bits %05b either way)", where, value[4:0], model.error_set,
+                     model.error_unknown));
+    model.error_set = (model.error_set & ~model.error_unknown) | (value[4:0] & model.error_unknown);
+    model.error_unknown = 0;
+  endtask
+
+  task automatic clear_error(bit [4:0] mask, string where);
+    bit [31:0] value;
+    apb_write(REGISTER_ERROR, 32'(mask));
+    model.clear_errors(mask);
+    plan.clear_errors(mask);
+    apb_read(REGISTER_ERROR, value);
+    if (value[4:0] != model.error_set)
+      fail($sformatf("%s: ERROR reads %05b after writing %05b, expected %05b", where, value[4:0], mask, model.error_set));
+  endtask
+
+  task automatic check_status(bit [2:0] expect_value, string where);
+    bit [31:0] value;
+    apb_read(REGISTER_STATUS, value);
+    if (value != 32'(expect_value))
+      fail($sformatf("%s: STATUS reads %08h, expected %08h", where, value, expect_value));
+  endtask
+
+  task automatic check_bist_status(bit [31:0] expect_value, string where);
+    bit [31:0] value;
+    apb_read(REGISTER_BIST_STATUS, value);
+    if (value != expect_value)
+      fail($sformatf("%s: BIST_STATUS reads %08h, expected %08h", where, value, expect_value));
+  endtask
+
+  // Polls BIST_STATUS until busy falls and returns the last value read
+  task automatic wait_bist_idle(int limit_cycles, output bit [31:0] value);
+    int start;
+    start = cycle;
+    forever begin
+      apb_read(REGISTER_BIST_STATUS, value);
+      if (!value[16])
+        break;
+      if (cycle - start > limit_cycles)
+        fail($sformatf("BIST_STATUS busy after %0d cycles", limit_cycles));
+      repeat (40) @(negedge pclk);
+    end
+  endtask
+
+  // Runs one self-test from the start write to the resumed stream
+  task automatic self_test(bit [7:0] mask, string where);
+    bit [31:0] value;
+    int limit;
+    longest_pool_low = 0;
+    pool_low_run = 0;
+    apb_write(REGISTER_BIST_START, 32'(mask));
+    apb_read(REGISTER_BIST_STATUS, value);
+    if (value != 32'h0001_0000)
+      fail($sformatf("%s: BIST_STATUS reads %08h after the start, expected busy alone", where, value));
+    apb_read(REGISTER_STATUS, value);
+    if (!value[1])
+      fail($sformatf("%s: STATUS.bist is 0 after the start", where));
+    limit = 40000;
+    wait_bist_idle(limit, value);
+    if (value != 32'(mask))
+      fail($sformatf("%s: BIST_STATUS reads %08h at the end, expected done %02h alone", where, value, mask));
+    wait_hub_ready(2000);
+    settle_clear($realtime);
+    if (clear_pending)
+      fail($sformatf("%s: self-test ended while a stream_primitive was still on the hub", where));
+    if (mask[3:2] != 0 && longest_pool_low < MARCH_512_CYCLES)
+      fail($sformatf("%s: pool_ready low for at most %0d cycles in a pool march", where, longest_pool_low));
+    plan.copy_from(model);
+    cycles(40);
+    apb_read(REGISTER_STATUS, value);
+    if (value[2:1] != 0)
+      fail($sformatf("%s: STATUS reads %08h after the self-test", where, value));
+  endtask
+
+  // Resets
+  task automatic core_reset(realtime length);
+    @(negedge clk);
+    #(1.3);
+    rst_n = 0;
+    #(length);
+    rst_n = 1;
+  endtask
+
+  task automatic apb_reset(realtime length);
+    @(negedge pclk);
+    #(2.1);
+    presetn = 0;
+    #(length);
+    presetn = 1;
+  endtask
+
+  task automatic bring_up();
+    rst_n = 0;
+    presetn = 0;
+    #(100.0);
+    checks_on = 1;
+    presetn = 1;
+    #(7.3);
+    rst_n = 1;
+    wait_hub_ready(1000);
+    cycles(8);
+  endtask
+
+  task automatic finish_run();
+    wait_quiet();
+    cycles(50);
+    if (!quiet())
+      fail($sformatf("the stream did not stay quiet: %0d fills due, %0d primitives queued, walks idle %0d",
+                     expected.size(), hub_queue.size() + (hub_current != null), walker_idle()));
+    if (!failed) begin
+      $display("records %0d, walks %0d, nodes read %0d, cycles %0d", records_received, walks_done, nodes_read, cycle);
+      $display("BENCH PASS");
+      $finish;
+    end
+  endtask
+
+  // Workload: eight full-screen fills between a window clip's push and its pop
+  task automatic run_workload();
+    int cycles_taken;
+    int figure;
+    bin_ready_percent = 100;
+    hub_gap_percent = 0;
+    for (int group = 0; group < 3; group++) begin
+      send(window_clip());
+      for (int f = 0; f < 8; f++) begin
+        stream_primitive p;
+        p = make(OP_FILL);
+        add_polygon(p, stimulus_random.range(3, 6), 512.0 + real'(stimulus_random.range(-100, 100)),
+                    300.0 + real'(stimulus_random.range(-60, 60)), real'(stimulus_random.range(520, 700)),
+                    real'(stimulus_random.range(330, 450)));
+        send(p);
+      end
+      send_op(OP_POP);
+    end
+
+    // The last pop sends no record, so a closing fill keeps its sweep inside the measured window
+    begin
+      stream_primitive p;
+      p = make(OP_FILL);
+      add_polygon(p, 4, 512.0, 300.0, 600.0, 400.0);
+      send(p);
+    end
+    wait_quiet();
+    cycles_taken = last_record_cycle - first_header_cycle + 1;
+    figure = (tiles_swept * 1000 + cycles_taken / 2) / cycles_taken;
+    $display("tiles swept %0d from cycle %0d to %0d", tiles_swept, first_header_cycle, last_record_cycle);
+    $display("FIGURE tiles_per_kcycle %0d", figure);
+    $display("FIGURE cycles %0d", cycles_taken);
+    if (figure < 3600)
+      fail($sformatf("workload sweeps %0d tiles per 1000 cycles, below 3600", figure));
+    check_error("workload");
+  endtask
+
+  // Random mixed traffic
+  task automatic random_traffic(int count, bit with_frames);
+    for (int i = 0; i < count; i++) begin
+      int pick;
+      stream_primitive p;
+      if (i % 25 == 0) begin
+        int choice;
+        choice = stimulus_random.range(0, 3);
+        bin_ready_percent = (choice == 0) ? 100 : (choice == 1) ? 60 : (choice == 2) ? 30 : 10;
+        hub_gap_percent = stimulus_random.chance(50) ? 0 : stimulus_random.range(5, 60);
+        pool_noise_percent = stimulus_random.chance(30) ? 20 : 0;
+      end
+      pick = stimulus_random.range(0, 99);
+      if (pick < 55) begin
+        p = random_primitive(OP_FILL);
+      end else if (pick < 72) begin
+        p = random_clip();
+        if (plan.nodes[0] + plan.nodes_needed(p, 0) > 400 || plan.nodes[1] + plan.nodes_needed(p, 1) > 400) begin
+          wait_quiet();
+          send(random_primitive(OP_FRAME));
+        end
+      end else if (pick < 88) begin
+        p = random_primitive(OP_POP);
+      end else if (pick < 92 && with_frames) begin
+        wait_quiet();
+        p = random_primitive(OP_FRAME);
+      end else if (pick < 95) begin
+        p = malformed_primitive();
+      end else begin
+        p = random_primitive(OP_FILL);
+      end
+      send(p);
+      if (stimulus_random.chance(4))
+        wait_quiet();
+      while (hub_queue.size() > 6)
+        @(negedge clk);
+    end
+  endtask
+
+  task automatic run_random();
+    send_op(OP_POP);
+    check_error("pop at depth 0");
+    for (int round = 0; round < 7; round++) begin
+      bit [4:0] mask;
+      random_traffic(60, 1);
+      check_error($sformatf("random round %0d", round));
+      mask = 5'(stimulus_random.word());
+      clear_error(mask, $sformatf("random round %0d", round));
+    end
+    repeat (5)
+      send_op(OP_PUSH);
+    check_error("push at depth 4");
+    clear_error(5'h1f, "last clear");
+  endtask
+
+  // R4: the panel's last row ends at y = 599
+  task automatic panel_cases();
+    send(panel_fill(OP_FILL));
+    wait_quiet();
+    if (current_fill.count != TILES)
+      fail("full-panel fill: the model expects fewer than 608 records");
+    for (int t = 0; t < TILES; t++)
+      if (current_fill.partial[t])
+        fail("full-panel fill: the model expects a partial tile");
+    send(panel_fill(OP_PUSH));
+    send(panel_fill(OP_FILL));
+    wait_quiet();
+    for (int t = 0; t < TILES; t++)
+      if (current_fill.partial[t] || current_fill.linked[t] != 0 || current_fill.depth != 1)
+        fail("full-panel clip: the model expects a partial or linked tile");
+    send_op(OP_POP);
+    check_error("full panel");
+  endtask
+
+  // R5: a push with a row of partial tiles in every lane stays within 304 cycles
+  task automatic strip_push();
+    stream_primitive p;
+    stream_primitive probe;
+    int alone;
+    int after_push;
+    fence();
+    probe = make(OP_FILL, 28, 28, 2, 2);
+    send(probe);
+    wait_quiet();
+    alone = record_cycle[int'(probe.id)] - header_cycle[int'(probe.id)];
+    p = make(OP_PUSH);
+    p.add_edge(0, 1, -40);
+    p.add_edge(0, -1, 80);
+    probe = make(OP_FILL, 28, 28, 2, 2);
+    send(p);
+    send(probe);
+    wait_quiet();
+    after_push = record_cycle[int'(probe.id)] - header_cycle[int'(p.id)];
+    $display("strip push: one-tile fill alone %0d cycles, after the push %0d cycles", alone, after_push);
+    if (after_push > 304 + alone + p.beats() + 8)
+      fail($sformatf("strip push took %0d cycles to the next record, bound %0d", after_push, 304 + alone + p.beats() + 8));
+    send_op(OP_POP);
+  endtask
+
+  // R2: fills that load lane 0 twice as much as the others, with bin_ready throttled
+  task automatic unbalanced_fills();
+    bin_ready_percent = 25;
+    for (int i = 0; i < 6; i++) begin
+      send(make(OP_FILL, 0, 4, 0, 18));
+      send(make(OP_FILL));
+    end
+    wait_quiet();
+    bin_ready_percent = 100;
+  endtask
+
+  // R3 and the held grants: a push ends the frame with grants held, then FRAME at once
+  task automatic grants_across_frame();
+    stream_primitive p;
+    wait_quiet();
+    send_op(OP_FRAME);
+    send(window_clip(100, 900, 100, 590));
+    send_op(OP_FRAME);
+    send(window_clip(100, 900, 100, 590));
+    send_op(OP_POP);
+    send(window_clip(40, 1000, 20, 560));
+    p = make(OP_PUSH);
+    add_polygon(p, 8, 512.0, 300.0, 450.0, 260.0);
+    send(p);
+    p = make(OP_PUSH);
+    add_polygon(p, 6, 500.0, 310.0, 380.0, 250.0);
+    send(p);
+    send(make(OP_FILL));
+    p = make(OP_FILL);
+    add_polygon(p, 5, 512.0, 300.0, 600.0, 400.0);
+    send(p);
+    wait_quiet();
+    if (plan.nodes[0] < 120 || plan.nodes[1] < 120)
+      fail($sformatf("held-grant case links only %0d and %0d nodes", plan.nodes[0], plan.nodes[1]));
+    send_op(OP_POP);
+    send_op(OP_POP);
+    send_op(OP_POP);
+    check_error("held grants");
+  endtask
+
+  // Error flags, format errors and pool exhaustion
+  task automatic error_cases();
+    stream_primitive p;
+    wait_quiet();
+    send_op(OP_FRAME);
+    send_op(OP_POP);
+    check_error("pop at depth 0");
+    repeat (5)
+      send(panel_fill(OP_PUSH));
+    send(make(OP_FILL));
+    check_error("push at depth 4");
+    clear_error(5'b00001, "clear push");
+    repeat (4)
+      send_op(OP_POP);
+
+    send(malformed_primitive());
+    p = make(OP_PUSH);
+    for (int k = 0; k < 9; k++)
+      p.add_edge(0, 0, 1);
+    send(p);
+    send(make(OP_FILL));
+    check_error("format");
+    clear_error(5'b10010, "clear pop and format");
+
+    // pool 0 alone: columns 0 and 1 only are partial
+    send_op(OP_FRAME);
+    for (int i = 0; i < 14; i++) begin
+      p = make(OP_PUSH);
+      p.add_rectangle(10, 50, 0, 599);
+      send(p);
+      if (i < 13)
+        send_op(OP_POP);
+    end
+    send(make(OP_FILL));
+    check_error("pool 0 exhausted");
+    if (!model.error_set[ERROR_POOL0] || model.error_set[ERROR_POOL1])
+      fail("pool 0 case: the model expects other pool flags");
+    clear_error(5'b00100, "clear pool 0");
+    send_op(OP_POP);
+
+    // both pools: a ring of partial tiles
+    wait_quiet();
+    send_op(OP_FRAME);
+    for (int i = 0; i < 11; i++) begin
+      p = make(OP_PUSH);
+      p.add_rectangle(16, 1007, 16, 583);
+      send(p);
+      if (i < 10)
+        send_op(OP_POP);
+    end
+    send(make(OP_FILL));
+    check_error("both pools exhausted");
+    clear_error(5'b01100, "clear pools");
+    wait_quiet();
+    send_op(OP_FRAME);
+    send(window_clip());
+    send(make(OP_FILL));
+    send_op(OP_POP);
+    check_error("after exhaustion");
+  endtask
+
+  // Register map
+  task automatic register_map();
+    bit [31:0] value;
+    apb_read(REGISTER_ID, value);
+    if (value != ID_VALUE)
+      fail($sformatf("ID reads %08h", value));
+    for (int i = 0; i < 4; i++) begin
+      bit [11:0] address;
+      address = (i == 0) ? 12'h00C : (i == 1) ? 12'h018 : (i == 2) ? 12'h100 : 12'hFFC;
+      apb_read(address, value, 1);
+      if (value != 0)
+        fail($sformatf("read of unmapped %03h returns %08h", address, value));
+      apb_write(address, 32'hFFFF_FFFF, 1);
+    end
+    apb_write(REGISTER_ID, 32'h0, 1);
+    apb_write(REGISTER_STATUS, 32'hFFFF_FFFF, 1);
+    apb_write(REGISTER_BIST_STATUS, 32'hFFFF_FFFF, 1);
+    apb_read(REGISTER_ID, value);
+    if (value != ID_VALUE)
+      fail($sformatf("ID reads %08h after a refused write", value));
+    apb_write(REGISTER_BIST_START, 32'h0000_0000);
+    cycles(20);
+    check_status(3'b001, "register map");
+    check_bist_status(32'h0, "register map");
+  endtask
+
+  // Edge arithmetic: many fills and clips of every coefficient size, with the bottom row often cut
+  task automatic run_classify();
+    bin_ready_percent = 100;
+    pool_noise_percent = 0;
+    for (int i = 0; i < 800; i++) begin
+      stream_primitive p;
+      real centre_y;
+      centre_y = stimulus_random.chance(40) ? real'(stimulus_random.range(540, 640)) : real'(stimulus_random.range(0, 599));
+      if (i % 16 == 15) begin
+        if (plan.depth >= 2 || plan.nodes[0] > 300 || plan.nodes[1] > 300) begin
+          wait_quiet();
+          send_op(OP_FRAME);
+        end
+        p = make(OP_PUSH);
+        add_tangents(p, stimulus_random.range(3, 8), real'(stimulus_random.range(100, 900)), real'(stimulus_random.range(100, 500)),
+                     real'(stimulus_random.range(300, 700)), real'(stimulus_random.range(200, 450)));
+      end else begin
+        int x_min;
+        int y_min;
+        x_min = stimulus_random.chance(60) ? 0 : stimulus_random.range(0, 31);
+        y_min = stimulus_random.chance(60) ? 0 : stimulus_random.range(0, 18);
+        p = make(OP_FILL, x_min, stimulus_random.range(x_min, 31), y_min, stimulus_random.range(y_min, 18));
+        if (stimulus_random.chance(25))
+          add_random_edges(p, stimulus_random.range(1, 8));
+        else
+          add_tangents(p, stimulus_random.chance(70) ? stimulus_random.range(5, 8) : stimulus_random.range(1, 4),
+                       real'(stimulus_random.range(0, 1023)), centre_y, real'(stimulus_random.range(40, 900)),
+                       real'(stimulus_random.range(40, 500)));
+      end
+      send(p);
+      while (hub_queue.size() > 6)
+        @(negedge clk);
+    end
+    check_error("classification");
+  endtask
+
+  task automatic run_directed();
+    register_map();
+    panel_cases();
+    strip_push();
+    unbalanced_fills();
+    grants_across_frame();
+    error_cases();
+  endtask
+
+  // Self-test while the hub streams, in the middle of a primitive, and on every memory
+  task automatic stream_fills(int count);
+    for (int i = 0; i < count; i++) begin
+      stream_primitive p;
+      p = make(OP_FILL);
+      add_random_edges(p, stimulus_random.range(0, 6));
+      send(p);
+    end
+  endtask
+
+  task automatic clip_and_walk();
+    send(window_clip());
+    send(make(OP_FILL));
+    send_op(OP_POP);
+    wait_quiet();
+  endtask
+
+  task automatic run_selftest();
+    bit [31:0] value;
+    pool_noise_percent = 30;
+    bin_ready_percent = 60;
+
+    // R7: start while fills stream at depth 1
+    send(panel_fill(OP_PUSH));
+    stream_fills(60);
+    cycles(200);
+    self_test(8'h01, "store0 while streaming");
+    wait_quiet();
+    if (model.depth != 0)
+      fail("the model kept its depth across the self-test");
+    clip_and_walk();
+
+    // Start after each beat of a six-edge fill
+    for (int k = 0; k < 6; k++) begin
+      stream_primitive p;
+      bit [7:0] mask;
+      mask = 8'(1 << (k + 1)) | 8'h03;
+      send(panel_fill(OP_PUSH));
+      p = make(OP_FILL);
+      add_polygon(p, 6, 512.0, 300.0, 600.0, 400.0);
+      p.pause_after = k;
+      send(p);
+      stream_fills(3);
+      wait (hub_hold);
+      cycles(4);
+      fork
+        self_test(mask, $sformatf("start after beat %0d", k));
+        begin
+          cycles(stimulus_random.range(0, 40));
+          hub_hold = 0;
+        end
+      join
+      wait_quiet();
+      clip_and_walk();
+    end
+
+    // each memory alone
+    for (int bit_index = 1; bit_index < 8; bit_index++) begin
+      send(panel_fill(OP_PUSH));
+      stream_fills(2);
+      self_test(8'(1 << bit_index), $sformatf("memory %0d alone", bit_index));
+      clip_and_walk();
+    end
+
+    // A refused start changes nothing
+    send(panel_fill(OP_PUSH));
+    apb_write(REGISTER_BIST_START, 32'h0000_00FF);
+    apb_write(REGISTER_BIST_START, 32'h0000_0010, 1);
+    wait_bist_idle(12000, value);
+    if (value != 32'h0000_00FF)
+      fail($sformatf("all eight: BIST_STATUS reads %08h", value));
+    wait_hub_ready(2000);
+    settle_clear($realtime);
+    plan.copy_from(model);
+    send(make(OP_FILL));
+    clip_and_walk();
+    check_error("self-test");
+  endtask
+
+  // Resets in traffic, in a self-test and in the first cycle after
+  task automatic first_cycle_probe();
+    send(make(OP_FILL));
+  endtask
+
+  task automatic run_resets();
+    bit [31:0] value;
+    bit error;
+    bit done;
+    int waits;
+
+    // rst_n alone in traffic, then every port in the first cycle
+    for (int round = 0; round < 6; round++) begin
+      pool_noise_percent = 40;
+      bin_ready_percent = stimulus_random.chance(50) ? 60 : 25;
+      hub_gap_percent = stimulus_random.chance(50) ? 0 : 20;
+      send(panel_fill(OP_PUSH));
+      send(window_clip());
+      for (int i = 0; i < 24; i++)
+        send(stimulus_random.chance(70) ? random_primitive(OP_FILL) : random_clip());
+      cycles(stimulus_random.range(5, 600));
+      fork
+        core_reset(real'(stimulus_random.range(24, 200)) + 0.4);
+        begin
+          wait (!rst_n);
+          #(1.0);
+          first_cycle_probe();
+          pool_noise_percent = 100;
+          bin_ready_percent = 100;
+        end
+      join
+      apb_access(1, REGISTER_ERROR, 32'h1F, WRITE_WAIT_LIMIT, 1, value, error, done, waits);
+      if (!done)
+        fail("ERROR write after rst_n did not complete");
+      pool_noise_percent = 30;
+      hub_gap_percent = 0;
+      wait_quiet();
+      check_error("after rst_n");
+      check_status(3'b001, "after rst_n");
+    end
+    random_traffic(20, 0);
+
+    // presetn alone in traffic: the core goes on
+    send(window_clip());
+    random_traffic(20, 0);
+    fork
+      begin
+        for (int i = 0; i < 40 && presetn; i++) begin
+          apb_access(0, REGISTER_STATUS, '0, 0, 0, value, error, done, waits);
+          if (done && value[2:1] != 0)
+            fail($sformatf("STATUS reads %08h in traffic", value));
+        end
+      end
+      begin
+        repeat (stimulus_random.range(4, 30)) @(negedge pclk);
+        apb_reset(real'(stimulus_random.range(40, 200)) + 0.3);
+        apb_access(0, REGISTER_ID, '0, 40, 1, value, error, done, waits);
+        if (!done || error || value != ID_VALUE)
+          fail($sformatf("ID read in the first cycle after presetn: %08h, pslverr %0d", value, error));
+      end
+    join
+    check_bist_status(32'h0, "after presetn");
+    random_traffic(20, 0);
+    check_error("after presetn");
+
+    // presetn during a self-test
+    send(panel_fill(OP_PUSH));
+    wait_quiet();
+    apb_write(REGISTER_BIST_START, 32'h0000_0014);
+    cycles(1500);
+    if (pool_ready)
+      fail("pool_ready high during a pool march");
+    apb_reset(60.3);
+    apb_access(0, REGISTER_BIST_STATUS, '0, 40, 1, value, error, done, waits);
+    if (!done || value != 0)
+      fail($sformatf("BIST_STATUS reads %08h in the first access after presetn", value));
+    wait_hub_ready(2000);
+    settle_clear($realtime);
+    plan.copy_from(model);
+    check_bist_status(32'h0, "presetn in a self-test");
+    send(make(OP_FILL));
+    clip_and_walk();
+    self_test(8'h20, "after presetn");
+
+    // rst_n during a self-test
+    send(panel_fill(OP_PUSH));
+    wait_quiet();
+    apb_write(REGISTER_BIST_START, 32'h0000_0009);
+    cycles(1200);
+    core_reset(100.3);
+    wait_bist_idle(400, value);
+    if (value != 32'h0002_0000)
+      fail($sformatf("BIST_STATUS reads %08h after rst_n in a self-test, expected aborted alone", value));
+    wait_hub_ready(2000);
+    send(make(OP_FILL));
+    clip_and_walk();
+
+    // BIST_START and ERROR writes while rst_n is low
+    fork
+      core_reset(600.3);
+      begin
+        #(150.0);
+        check_status(3'b100, "in rst_n");
+        apb_write(REGISTER_BIST_START, 32'h0000_0001, 1);
+        apb_write(REGISTER_ERROR, 32'h0000_001F);
+      end
+    join
+    wait_hub_ready(2000);
+    apb_read(REGISTER_BIST_STATUS, value);
+    if (value[16:0] != 0)
+      fail($sformatf("BIST_STATUS reads %08h after a start refused in rst_n", value));
+    send(make(OP_FILL));
+    clip_and_walk();
+    check_error("rst_n with writes");
+  endtask
+
+  // Resets of minimum length, alone and together, at each cycle of a transfer to the core
+  task automatic run_reset_offsets();
+    bit [31:0] value;
+    for (int kind = 0; kind < 3; kind++)
+      for (int transfer = 0; transfer < 2; transfer++)
+        for (int offset = 0; offset < 12; offset++) begin
+          bit core;
+          bit apb;
+          bit [31:0] data;
+          bit [11:0] address;
+          bit write_done;
+          bit write_error;
+          int waits;
+          core = kind != 1;
+          apb = kind != 0;
+
+          // random start state
+          pool_noise_percent = 20;
+          bin_ready_percent = stimulus_random.chance(50) ? 100 : 50;
+          if (stimulus_random.chance(50))
+            send(window_clip(stimulus_random.range(0, 300), stimulus_random.range(600, 1023), stimulus_random.range(0, 200),
+                             stimulus_random.range(300, 599)));
+          random_traffic(3, 0);
+          if (stimulus_random.chance(50))
+            send_op(OP_POP);
+          wait_quiet();
+
+          // a core reset may also meet records and primitives in flight
+          if (core && stimulus_random.chance(60))
+            for (int i = 0; i < 6; i++)
+              send(random_primitive(OP_FILL));
+
+          address = transfer ? REGISTER_ERROR : REGISTER_BIST_START;
+          data = transfer ? 32'h1F : 32'(8'h10 << (offset % 4));
+          longest_hub_low = 0;
+          hub_low_run = 0;
+          write_done = 0;
+          write_error = 0;
+          fork
+            begin
+              bit [31:0] unused;
+              apb_access(1, address, data, WRITE_WAIT_LIMIT, 0, unused, write_error, write_done, waits);
+            end
+            begin
+              wait (psel);
+              #(real'(offset) * 12.0 + 0.7);
+              pool_noise_percent = 100;
+              bin_ready_percent = 100;
+              fork
+                if (core) begin
+                  rst_n = 0;
+                  #(1.0);
+                  first_cycle_probe();
+                  #(23.0);
+                  rst_n = 1;
+                end
+                if (apb) begin
+                  presetn = 0;
+                  #(40.0);
+                  presetn = 1;
+                end
+              join
+            end
+          join
+          if (apb) begin
+            apb_access(0, REGISTER_ID, '0, 40, 1, value, write_error, write_done, waits);
+            if (!write_done || write_error || value != ID_VALUE)
+              fail($sformatf("ID read in the first cycle after presetn: %08h", value));
+          end
+          pool_noise_percent = 0;
+          cycles(400);
+          wait_hub_ready(8000);
+          wait_bist_idle(8000, value);
+          if (value[15:8] != 0 || (apb && !core && value != 0) || (apb && core && value != 0 && value != 32'h0002_0000))
+            fail($sformatf("BIST_STATUS reads %08h after the reset (kind %0d offset %0d)", value, kind, offset));
+          wait_hub_ready(2000);
+
+          // A self-test that did start ended the frame, seen as a long hub_ready gap
+          if (!core && !transfer) begin
+            if (longest_hub_low > 100)
+              model.clear();
+            clear_pending = 0;
+          end else if (clear_pending) begin
+            settle_clear($realtime);
+          end
+          if (!core && transfer)
+            model.error_unknown |= model.error_set & data[4:0];
+          plan.copy_from(model);
+          send(make(OP_FILL));
+          wait_quiet();
+          check_error($sformatf("reset kind %0d transfer %0d offset %0d", kind, transfer, offset));
+        end
+  endtask
+
+  // Watchdog
+  initial begin
+    realtime limit;
+    limit = 5.0e6;
+    void'($value$plusargs("test=%s", test_name));
+    if (test_name == "workload")
+      limit = 0.5e6;
+    #(limit);
+    fail($sformatf("watchdog after %0.0f ns", limit));
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    stimulus_random = new(longint'(seed) * 7 + 11);
+    ready_random = new(longint'(seed) * 7 + 12);
+    hub_random = new(longint'(seed) * 7 + 13);
+    pool_random = new(longint'(seed) * 7 + 14);
+    next_id = 16'(stimulus_random.word());
+    bring_up();
+    case (test_name)
+      "workload": run_workload();
+      "random": run_random();
+      "directed": run_directed();
+      "classify": run_classify();
+      "selftest": run_selftest();
+      "resets": run_resets();
+      "reset_offsets": run_reset_offsets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
