@@ -2,8 +2,43 @@ include = "signoff/lane.limits.toml"
 design = "designs/lane.json"
 patience = 4
 
+# Every functional port is registered inside the lane, so the lane keeps 40%
+# of the core period on each side and leaves 60% (7.2 ns) to the top's wires,
+# collar muxes and capture registers. Scan capture keeps the same figures.
+[[timing.port]]
+name = ["cmd_*", "state_*", "link_*", "record_*", "status_*"]
+input_ns = [0.0, 7.2]
+output_ns = [0.0, 7.2]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+# The reset comes from the top's synchronizer on clk; its release gets half
+# the core period on each side
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.0, 6.0]
+driver = "sky130_fd_sc_hd__buf_2"
+
+# Tied at the top, so a tenth of the period covers the tie cell and its wire
+[[timing.port]]
+name = ["lane_index"]
+input_ns = [0.0, 1.2]
+driver = "sky130_fd_sc_hd__buf_2"
+
+# Test pins: a fifth of the period outside, in every mode
+[[timing.port]]
+name = ["test_mode", "scan_en", "scan_in", "scan_out"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = ["clk"]
+driver = "sky130_fd_sc_hd__buf_2"
+
 [files]
-synth = "build/lane/results/sky130hd/lane/base/1_synth.v"
+synth = "build/lane/results/sky130hd/lane/base/1_2_yosys.v"
 odb = "build/lane/results/sky130hd/lane/base/6_final.odb"
 gds = "build/lane/results/sky130hd/lane/base/6_final.gds"
 
@@ -18,3 +53,11 @@ sdc = ["sdc/lane/shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["sdc/lane/bist.sdc"]
+
+# The lane is tested where it stands, in the top's bench, which needs the
+# SRAM models of the top's memories
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
