@@ -1329,7 +1329,33 @@ module binner_tb;
     check_error("classification");
   endtask
 
+  // Read after write on one tile, with the write held for a node. While bin_ready is low, lane 1 stops on its
+  // records and its FRAME sweep waits, so pool 0 grants lane 0 nothing after its own sweep. The push then leaves
+  // tile (28,18) waiting for a node, and the fill of that tile must read the pushed word. Where lane 1 stops is
+  // not specified, so several fill heights are tried.
+  task automatic fill_behind_held_link();
+    for (int rows = 11; rows <= 15; rows++) begin
+      stream_primitive p;
+      wait_quiet();
+      bin_ready_percent = 0;
+      send(make(OP_FILL, 1, 5, 0, rows));
+      send_op(OP_FRAME);
+
+      // x + y <= 1510 leaves (28,18) the only partial tile of lane 0
+      p = make(OP_PUSH);
+      p.add_edge(-1, -1, 1510);
+      send(p);
+      send(make(OP_FILL, 28, 28, 18, 18));
+      cycles(600);
+      bin_ready_percent = 100;
+      wait_quiet();
+      send_op(OP_POP);
+    end
+    check_error("fill behind a held link");
+  endtask
+
   task automatic run_directed();
+    fill_behind_held_link();
     register_map();
     panel_cases();
     strip_push();
