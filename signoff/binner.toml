@@ -2,8 +2,64 @@ include = "signoff/binner.limits.toml"
 design = "designs/binner.json"
 patience = 8
 
+# Scan capture keeps the functional budgets, APB against clk
+[[timing.port]]
+name = ["hub_*", "bin_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = ["pool_*"]
+modes = ["shift"]
+input_ns = [0.0, 6.6]
+output_ns = [0.0, 6.6]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = ["psel", "penable", "pwrite", "paddr", "pwdata", "prdata", "pready", "pslverr"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+# Resets: asynchronous in operation, bounded by set_max_delay; data from the
+# tester in scan
+[[timing.port]]
+name = ["rst_n", "presetn"]
+modes = ["func", "bist"]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = ["rst_n", "presetn"]
+modes = ["shift"]
+input_pct = [0.0, 20.0]
+driver = "sky130_fd_sc_hd__buf_2"
+
+# Test pins: a fifth of the period outside, in every mode
+[[timing.port]]
+name = ["test_mode", "scan_en", "scan_in", "scan_out"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = ["clk", "pclk"]
+driver = "sky130_fd_sc_hd__buf_2"
+
+# No cell meets the SRAMs' 0.04 ns limit on these pins, and their setup and
+# hold tables do not depend on slew; the SDC's 1.5 ns limit applies
+[[timing.macro_pin]]
+name = ["*u_sram/addr0", "*u_sram/addr1", "*u_sram/wmask0"]
+reason = "the SRAM view asks 0.04 ns, which no standard cell drives; its constraint tables are flat in slew"
+
 [files]
-synth = "build/binner/results/sky130hd/binner/base/1_synth.v"
+synth = "build/binner/results/sky130hd/binner/base/1_2_yosys.v"
 odb = "build/binner/results/sky130hd/binner/base/6_final.odb"
 gds = "build/binner/results/sky130hd/binner/base/6_final.gds"
 
@@ -19,11 +75,14 @@ sdc = ["sdc/binner/shift.sdc"]
 name = "bist"
 sdc = ["sdc/binner/bist.sdc"]
 
+# Run-time copies of the SRAM LEFs with antenna gate areas on the inputs
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "lane"

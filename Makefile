@@ -1,0 +1,4 @@
+# Bentong-BIN build
+
+include flow/flow.mk
+include tests/ci.mk

@@ -1,0 +1,33 @@
+# Lane abstract and one timing view, for the corner in VIEW_CORNER. One corner
+# per session, since with several loaded every view gets the slow corner's
+# clock-to-output times.
+
+set corner $::env(VIEW_CORNER)
+set stage $::env(VIEW_STAGE)
+read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Functional constraints as sign-off reads them
+unset -nocomplain ::env(SDC_TEST_PINS)
+if {$stage ne "3_place"} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC_SOURCE)
+if {$stage ne "3_place"} {
+  set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+
+# The top drives the clock pin itself, and the model must not carry this
+# level's driver into every arc
+set_drive 0 [get_ports clk]
+set_clock_latency -source 0 [all_clocks]
+
+file mkdir $::env(VIEW_DIR)
+write_timing_model -library_name lane_$corner -cell_name lane $::env(VIEW_DIR)/lane_$corner.lib
+if {$corner eq "tt_025C_1v80"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/lane.lef
+}

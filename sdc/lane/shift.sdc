@@ -1,0 +1,52 @@
+# Lane, scan shift and capture at 25 MHz
+
+source /opt/signoff/sdc.tcl
+
+# Core clock
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.36 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test pins
+# The tester holds test_mode high. scan_en stays free, so that both shift and
+# capture paths are timed.
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads
+set functional_inputs [get_ports {cmd_valid cmd_data[*] state_read_data[*] link_grant_valid link_grant_addr[*] link_exhausted link_done record_almost_full}]
+set functional_outputs [get_ports {cmd_ready state_read state_read_addr[*] state_write state_write_addr[*] state_write_data[*] link_valid link_addr[*] link_data[*] record_valid record_data[*] status_*}]
+set control_inputs [get_ports {rst_n lane_index[*] test_mode scan_en scan_in[*]}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X $functional_inputs
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X $control_inputs
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [get_ports clk]
+set_load 0.010 [all_outputs]
+
+set outside [at_mean_arrival clk]
+
+# Boundary budgets
+# Capture keeps the functional budgets of 7.2 ns
+set_input_delay {*}$outside -max 7.2 $functional_inputs
+set_input_delay {*}$outside -min 0.0 $functional_inputs
+set_output_delay {*}$outside -max 7.2 $functional_outputs
+set_output_delay {*}$outside -min 0.0 $functional_outputs
+
+# Reset and lane number
+# rst_n comes from the top's reset synchronizer on clk; its release gets half
+# the core period on each side. lane_index is tied at the top, and a tenth of
+# the period covers the tie cell and its wire.
+set_input_delay {*}$outside -max 6.0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+set_input_delay {*}$outside -max 1.2 [get_ports {lane_index[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {lane_index[*]}]
+
+# Scan
+set_input_delay {*}$outside -max 8.0 [get_ports {test_mode scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {test_mode scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 8.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
