@@ -29,7 +29,7 @@ to the architecture gets the same review.
        4,000 and the expected 3,900 are derived in the plan. A one-cycle pop
        was considered and not taken, because the requirements fix a
        152-cycle pop sweep and a depth per tile.
-     - workload run, ``FIGURE tiles_per_kcycle`` against the limit
+     - workload run, ``FIGURE tiles_per_kcycle`` against the limit (bench run ``test=workload``)
    * - R2
      - Fill k covers 38 tiles of lane 0 and 19 of each other lane, and fill
        k + 1 is full screen. Lanes 1 to 3 go on to k + 1 and their records
@@ -40,7 +40,7 @@ to the architecture gets the same review.
        end-of-fill mark for every fill, also for a fill with no tile in its
        columns.
      - testbench run of unbalanced back-to-back fills with ``bin_ready``
-       throttled, checked for completion and record order
+       throttled, checked for completion and record order (bench run ``test=directed``)
    * - R3
      - At the end of a frame pool 0's pointer is 37 and the lanes hold
        addresses 35 and 36. After ``FRAME`` the pointer restarts at 0, a lane
@@ -52,7 +52,7 @@ to the architecture gets the same review.
        lanes hold, and the allocator grants new ones from 0.
      - testbench run with ``FRAME`` right after a push that leaves grants
        held, then more links than the highest held address, every list
-       walked
+       walked (bench run ``test=directed``)
    * - R4
      - Tile row 18 spans lines 576 to 607 but the panel ends at line 599. A
        full-panel fill gives 32 partial tiles that should be solid, and a
@@ -60,7 +60,7 @@ to the architecture gets the same review.
      - medium
      - The lower corners of row 18 are taken at y = 599.
      - testbench full-panel fill and full-panel clip push, expecting solid
-       and full tiles with no links
+       and full tiles with no links (bench run ``test=directed``)
    * - R5
      - With one granted address per lane and a grant round trip of 2 to 3
        cycles, seven partial tiles in a row in one lane take 19 cycles
@@ -69,7 +69,7 @@ to the architecture gets the same review.
      - Each lane keeps a queue of granted addresses, one entry deeper than
        the round trip, refilled at one address per cycle.
      - testbench push of a full-width strip clip against the 304-cycle
-       bound, and the workload figure
+       bound, and the workload figure (bench run ``test=directed``)
    * - R6
      - The pool port could not refuse a read. A read in the cycle after
        ``rst_n`` rises, or during a pool march, is silently dropped or
@@ -79,7 +79,7 @@ to the architecture gets the same review.
        hub's order. It is low in core reset and while the self-test owns a
        pool.
      - testbench pool reads across a core reset, in the first cycle after
-       it, and during a pool march
+       it, and during a pool march (bench run ``test=resets``)
    * - R7
      - Software reads the self-test as idle and starts it on a store. The
        start takes more than nine core cycles to arrive while ``hub_ready``
@@ -92,7 +92,7 @@ to the architecture gets the same review.
        store's pointers, clears the tiles and the allocator, and raises
        ``hub_ready``. The self-test ends the frame.
      - testbench run starting the self-test while the hub streams, then
-       resuming traffic with every record checked
+       resuming traffic with every record checked (bench run ``test=selftest``)
    * - R8
      - In scan shift the APB registers are clocked through the test clock
        mux about 2 ns ahead of the core sinks, so a flat skew of 300 ps
@@ -112,7 +112,7 @@ to the architecture gets the same review.
      - high
      - The intake takes the primitive whole and then stops.
      - testbench run starting the self-test after every beat of a six-edge
-       fill
+       fill (bench run ``test=selftest``)
    * - B
      - Grants in flight across ``FRAME`` could give two tiles one node, and
        lanes that begin ``FRAME`` in different cycles could each restart the
@@ -122,7 +122,7 @@ to the architecture gets the same review.
        restarts once, at 0, after both lanes of the pair have begun and ended
        their sweep.
      - testbench run with ``FRAME`` right after a linking push, then more
-       links than the highest held address, every list walked
+       links than the highest held address, every list walked (bench run ``test=directed``)
    * - C
      - A self-test of a bank or a store let live clip lists be overwritten,
        because only a pool march required the rasterizer to have finished,
@@ -130,7 +130,7 @@ to the architecture gets the same review.
      - high
      - Every self-test ends the frame and requires the rasterizer to have
        finished, whichever memory it marches.
-     - testbench run of a bank march followed by a fill
+     - testbench run of a bank march followed by a fill (bench run ``test=selftest``)
    * - D
      - No mode timed hold between the APB and core registers in scan capture.
        There ``test_mode`` is 1, ``scan_en`` is 0, one clock reaches both
@@ -140,14 +140,26 @@ to the architecture gets the same review.
      - The shift constraints leave ``scan_en`` free, so the functional paths
        from APB to core registers are timed on the shared clock and get hold
        repair.
-     - timing run in ``shift``
+     - timing run in ``shift`` (not run yet: the top has no clock tree)
    * - E
      - A reset of one domain during a self-test had no defined outcome.
      - medium
      - Either reset alone cancels the request and the march. A core reset
        sets ``aborted``, and a start during a core reset is refused with
        ``pslverr``. The minimum length of each reset is stated.
-     - testbench reset run
+     - testbench reset runs (bench runs ``test=resets`` and
+       ``test=reset_offsets``)
+   * - F
+     - A record can name a node that is not yet written. A push's last
+       linked tile leaves its node in the allocator's write buffer behind the
+       other lane's writes, and a one-tile fill of that tile right after
+       sends its record in about 8 cycles, while the node write can take
+       about 9.
+     - medium
+     - The lane starts the tiles of a fill only once every node write it has
+       requested is done.
+     - every list walk of the random runs, and a fill of a tile whose push
+       still waits for a node (bench run ``test=directed``)
 
 The review also found that the edge sum over the panel needs 33 bits, and the
 plan states it.

@@ -98,7 +98,9 @@ the macro's read port.
    * - edge evaluators
      - One per edge, set by the parameter ``EDGE_EVALUATORS`` (8 planned, 6
        to 8 accepted). They give each edge's value at the tile's best and
-       worst corner.
+       worst corner. The lane is built with 8, the value nearest the lane's
+       estimate, and the second pass that 6 or 7 would need is not built, so
+       the RTL refuses those values at elaboration.
    * - classifier
      - Reduces the corner values to empty, full or partial.
    * - stack merge

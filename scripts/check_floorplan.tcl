@@ -393,6 +393,45 @@ if {$level eq "lane"} {
   check_all_placed_on {north south}
 }
 
+# Every cell's supply pins on a supply net
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+      incr open_supplies
+    }
+  }
+}
+expect {$open_supplies == 0} "every supply pin on a supply net ($open_supplies not)"
+
+# Macros placed inside the core and clear of each other
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set name [$inst getName]
+  expect {[$inst isPlaced]} "$name is placed"
+  expect {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]} \
+    "$name lies inside the core"
+  foreach {other other_box} $macro_boxes {
+    set apart [expr {[$box xMax] <= [lindex $other_box 0] || [lindex $other_box 2] <= [$box xMin] ||
+                     [$box yMax] <= [lindex $other_box 1] || [lindex $other_box 3] <= [$box yMin]}]
+    if {!$apart} {
+      fail "$name overlaps $other"
+    }
+  }
+  lappend macro_boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Legal placement of the standard cells
+if {[catch {check_placement} message]} {
+  fail "check_placement: $message"
+} else {
+  pass "check_placement is clean"
+}
+
 foreach note $notes {
   puts "NOTE  $note"
 }
