@@ -14,19 +14,20 @@ over APB, and scan. It is implemented in sky130hd with OpenROAD-flow-scripts.
 
 ## Targets and results
 
-Figures come from commit `COMMIT` and the runs named, recorded under `runs/`.
+Figures come from commit `7c4c696` and the runs named, recorded under `runs/`
+(`runs/runs.csv` and one record for each run that decided something).
 Placement figures are at ss_100C_1v60 with 5% OCV, 0.36 ns uncertainty, scan
 flops and clock gates, before the clock tree (ideal clocks). Every SRAM figure
 rests on the macros' typical Liberty view with a 10% derate and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 12.0 ns | lane WNS +1.540 ns placed; top WNS +0.662 ns placed | lane_place_3, binner_place_3 |
+| core clock | 12.0 ns | lane WNS +1.576 ns placed; top WNS +0.662 ns placed | lane_place_4, binner_place_3 |
 | hold (ss, ff) | no violation | not judged yet (no clock tree at the top) | |
 | throughput | at least 3,600 tiles per 1,000 cycles | 3,965 | bench run `test=workload` |
 | lane size | 16,000 cells (ceiling 32,000) | 23,246 cells after synthesis | lane_synth_1 |
 | top size | 15,000 cells (ceiling 30,000) | 26,781 cells of its own after synthesis | binner_synth_2 |
-| lane utilization | 50% | 50.0% placed | lane_place_3 |
+| lane utilization | 50% | 49.8% placed | lane_place_4 |
 | outline | top 2:1, channels at most 40 um | 3,200 x 1,600 um, lanes 760.38 x 554.88 um, channels 39.56 um | binner_place_3 |
 | routing | no overflow | trial global route of the top: 11,527 overflows, most over the macros | binner_place_3 |
 | bench | every run passes | 9 runs, all pass | signoff `--only design,bench` |
