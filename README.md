@@ -25,8 +25,8 @@ rests on the macros' typical Liberty view with a 10% derate and is an estimate.
 | core clock | 12.0 ns | lane WNS +1.576 ns placed; top WNS +0.662 ns placed | lane_place_4, binner_place_3 |
 | hold (ss, ff) | no violation | not judged yet (no clock tree at the top) | |
 | throughput | at least 3,600 tiles per 1,000 cycles | 3,965 | bench run `test=workload` |
-| lane size | 16,000 cells (ceiling 32,000) | 23,246 cells after synthesis | lane_synth_1 |
-| top size | 15,000 cells (ceiling 30,000) | 26,781 cells of its own after synthesis | binner_synth_2 |
+| lane size | 16,000 cells (ceiling 32,000) | 24,786 cells after synthesis | CI run of `7c4c696` |
+| top size | 15,000 cells (ceiling 30,000) | 26,793 cells of its own after synthesis | CI run of `7c4c696` |
 | lane utilization | 50% | 49.8% placed | lane_place_4 |
 | outline | top 2:1, channels at most 40 um | 3,200 x 1,600 um, lanes 760.38 x 554.88 um, channels 39.56 um | binner_place_3 |
 | routing | no overflow | trial global route of the top: 11,527 overflows, most over the macros | binner_place_3 |
@@ -49,8 +49,8 @@ Open:
   6 or 7 evaluators is not built, and the RTL refuses those values.
 - The lane's mutants stay at 23 of 30. Each survivor was traced, and none can
   change an output of the top (reasons in `signoff/pending`).
-- The top's own logic is 26,781 cells against the 15,000 of the estimate,
-  mostly the four 32-entry record FIFOs in flip-flops. The lane is 23,246
+- The top's own logic is 26,793 cells against the 15,000 of the estimate,
+  mostly the four 32-entry record FIFOs in flip-flops. The lane is 24,786
   against 16,000.
 - The top's trial global route overflows, mostly over the SRAM rows where only
   met5 is free. Clock trees, routing, scan stitching, the full sign-off run,
@@ -72,7 +72,7 @@ The test command, run by CI:
     make ci
 
 It runs the sign-off command's lock, design, bench and mutant checks on both
-levels, the four-state reset check and its bad input, the lane through global
+levels (about 30 minutes in all on 15 cores), the four-state reset check and its bad input, the lane through global
 placement with the floorplan check and `signoff run --early`, and the top's
 synthesis with `signoff run --early`.
 
