@@ -13,4 +13,4 @@ binner_place_1,2026-12-22,binner,place,-14.890,-5209.830,-22.203,,,,46107 with t
 binner_place_2,2026-12-22,binner,place,0.269,0.000,-1.159,69.6% gpl tiles,,323555,28595
 binner_place_3,2026-12-22,binner,place,0.662,0.000,-1.222,11527 (trial grt),,322108,28401
 lane_place_4,2026-12-22,lane,place,1.576,0.000,-0.013,,,205364,30389 with taps
-ci_7c4c696,2026-12-22,lane+binner,lane place; top synth,1.58 (lane),,,,,,lane 24786; top 26793
+ci_7c4c696,2026-12-22,lane,place (clean CI rebuild; equals lane_place_4),1.576,0.000,-0.013,,,205364,30389 with taps
