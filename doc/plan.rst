@@ -753,5 +753,22 @@ RTL freeze
 The RTL is frozen at commit ``260ee42``, the source of both levels' first
 routed layouts. From here on an RTL change needs a reason from a report, a
 review or a failing test, and the change and its reason are recorded in
-``runs/``. The outline of the top (3,600 x 1,800 um) and of the lane
-(715.3 x 522.24 um) is fixed with it.
+``runs/``. The die plan is frozen with it, and the specification's limits
+hold both outlines as goals on the die area.
+
+.. list-table:: Frozen die plan
+   :header-rows: 1
+   :widths: 16 26 26 32
+
+   * - level
+     - outline (um)
+     - core (um)
+     - die area limit (um\ :sup:`2`)
+   * - ``binner``
+     - 3,600 x 1,800
+     - 19.78, 10.88 to 3,579.72, 1,789.12
+     - at most 6,480,000
+   * - ``lane``
+     - 715.3 x 522.24
+     - 4.6, 2.72 to 710.7, 519.52
+     - at most 373,600 (50% utilization)

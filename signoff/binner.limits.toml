@@ -75,3 +75,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_tiles_per_kcycle"
 min = 3600
+
+# Outline from the die plan: 3,600 x 1,800 um, twice as wide as tall
+[[goal]]
+figure = "die_area_um2"
+max = 6480000

@@ -25,3 +25,8 @@ uncertainty_ns = [0.05, 0.36]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.05, 0.36]
+
+# Outline at 50% utilization: 715.3 x 522.24 um
+[[goal]]
+figure = "die_area_um2"
+max = 373600
