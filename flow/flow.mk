@@ -23,7 +23,7 @@ stage_inputs = sha256sum flow/common.mk flow/$(1)/config.mk sdc/$(1)/*.sdc $(add
 scripts_floorplan_lane := scan_replace.tcl edge_pins.tcl lane_pins.tcl lane_pdn.tcl
 scripts_floorplan_binner := scan_replace.tcl edge_pins.tcl binner_pins.tcl binner_pdn.tcl binner_macros.tcl binner_tapcell.tcl
 scripts_place := scan_stitch.tcl tie_padding.tcl post_detail_place.tcl
-scripts_cts := tie_padding.tcl post_cts.tcl lane_cts.tcl binner_cts.tcl
+scripts_cts := tie_padding.tcl post_cts.tcl lane_cts.tcl lane_gate_drive.tcl binner_cts.tcl
 scripts_route := tie_padding.tcl pre_global_route.tcl post_global_route.tcl
 scripts_final :=
 

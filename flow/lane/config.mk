@@ -28,6 +28,6 @@ export IO_PLACER_V = met2
 
 export PLACE_DENSITY = 0.60
 
-# Clock tree: the gated branches are balanced against the free tree before
-# timing repair
+# Clock tree: the clock gates and the gated branches are balanced against the
+# free tree before timing repair
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/lane_cts.tcl

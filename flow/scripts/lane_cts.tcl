@@ -1,12 +1,13 @@
-# Lane clock tree: branch balancing, then timing repair
+# Lane clock tree: clock gates, branch balancing, then timing repair
 
-# The tree builder balances the sixteen gated branches against the free tree
-# only on average, and the lane's registers then spread over about 190 ps at
-# ss. We delay the early branches towards the latest register by giving a
-# clock buffer a smaller size, one step a round: clkbuf_8 adds about 25 ps at
-# ss, clkbuf_4 about 100 ps. A buffer is chosen only when every register
-# below it is early, and as close to the root as possible, so that one cell
-# moves a whole branch.
+source $::env(FLOW_SCRIPTS)/lane_gate_drive.tcl
+
+# Once the gates are placed in time, we delay the early branches towards the
+# latest register, but no further than a little past the free registers'
+# mean, by giving a clock buffer a smaller size, one step a round: clkbuf_8
+# adds about 25 ps at ss, clkbuf_4 about 100 ps. A buffer is chosen only
+# when every register below it is early, and as close to the root as
+# possible, so that one cell moves a whole branch.
 set ::branch_window [expr {[info exists ::env(LANE_BRANCH_WINDOW)] ? $::env(LANE_BRANCH_WINDOW) : 0.060}]
 set ::branch_slew_limit 0.22
 set ::branch_steps {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
@@ -88,7 +89,8 @@ for {set round 1} {$round <= 8} {incr round} {
   set latest [tcl::mathfunc::max {*}$times]
   puts [format "Branch balancing round %d: registers from %.3f to %.3f ns" $round $earliest $latest]
 
-  set bound [expr {$latest - $::branch_window}]
+  set ceiling [expr {min($latest, $::branch_ceiling)}]
+  set bound [expr {$ceiling - $::branch_window}]
   set chosen {}
   foreach entry $ordered {
     set buffer [lindex $entry 0]
@@ -105,7 +107,7 @@ for {set round 1} {$round <= 8} {incr round} {
     set master [get_property [get_cells $buffer] ref_name]
     set step [lsearch -exact $::branch_steps $master]
     if {$step < 0 || $step == [llength $::branch_steps] - 1} continue
-    if {$late + [dict get $::branch_step_delay $master] > $latest} continue
+    if {$late + [dict get $::branch_step_delay $master] > $ceiling} continue
     dict set chosen $buffer $master
   }
   dict for {buffer master} $chosen {
@@ -117,7 +119,7 @@ for {set round 1} {$round <= 8} {incr round} {
   set spans [branch_spans $chains]
   set undone 0
   dict for {buffer master} $chosen {
-    if {[lindex [dict get $spans $buffer] 1] > $latest + 0.005 || [output_slew $buffer] > $::branch_slew_limit} {
+    if {[lindex [dict get $spans $buffer] 1] > $ceiling + 0.005 || [output_slew $buffer] > $::branch_slew_limit} {
       replace_cell [get_cells $buffer] $master
       dict set final $buffer 1
       incr undone
