@@ -33,12 +33,20 @@ set outside [at_mean_arrival clk]
 
 # Boundary budgets
 # Every functional port is registered inside the lane, so the lane keeps 40%
-# of the period for its side and leaves 60% to the top's wires, collar muxes
-# and capture registers
-set_input_delay {*}$outside -max 7.2 $functional_inputs
-set_input_delay {*}$outside -min 0.0 $functional_inputs
-set_output_delay {*}$outside -max 7.2 $functional_outputs
-set_output_delay {*}$outside -min 0.0 $functional_outputs
+# of the period for its side and leaves 60% (7.2 ns) to the top's wires,
+# collar muxes and capture registers. Where the routed top needs more, on
+# either edge, the budget file gives the port that figure.
+source [file join [file dirname [info script]] budgets.tcl]
+foreach {ports budget} [dict get $lane_budgets func] {
+  lassign $budget direction latest earliest
+  if {$direction eq "input"} {
+    set_input_delay {*}$outside -max $latest [get_ports $ports]
+    set_input_delay {*}$outside -min $earliest [get_ports $ports]
+  } else {
+    set_output_delay {*}$outside -max $latest [get_ports $ports]
+    set_output_delay {*}$outside -min $earliest [get_ports $ports]
+  }
+}
 
 # Reset and lane number
 # rst_n comes from the top's reset synchronizer on clk; its release gets half

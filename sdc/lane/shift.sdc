@@ -30,11 +30,18 @@ set_load 0.010 [all_outputs]
 set outside [at_mean_arrival clk]
 
 # Boundary budgets
-# Capture keeps the functional budgets of 7.2 ns
-set_input_delay {*}$outside -max 7.2 $functional_inputs
-set_input_delay {*}$outside -min 0.0 $functional_inputs
-set_output_delay {*}$outside -max 7.2 $functional_outputs
-set_output_delay {*}$outside -min 0.0 $functional_outputs
+# Capture keeps the functional shares, and the routed top's figures in shift
+source [file join [file dirname [info script]] budgets.tcl]
+foreach {ports budget} [dict get $lane_budgets shift] {
+  lassign $budget direction latest earliest
+  if {$direction eq "input"} {
+    set_input_delay {*}$outside -max $latest [get_ports $ports]
+    set_input_delay {*}$outside -min $earliest [get_ports $ports]
+  } else {
+    set_output_delay {*}$outside -max $latest [get_ports $ports]
+    set_output_delay {*}$outside -min $earliest [get_ports $ports]
+  }
+}
 
 # Reset and lane number
 # rst_n comes from the top's reset synchronizer on clk; its release gets half
