@@ -89,6 +89,7 @@ set dbu [$block getDbUnitsPerMicron]
 set trees {}
 set source_of {}
 set forbidden_ends {}
+set first_stages {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
   set source [scan_clock_source [[$inst findITerm CLK] getNet]]
@@ -97,7 +98,10 @@ foreach inst [$block getInsts] {
   }
   dict lappend trees $source [list $inst {*}[scan_center $inst]]
   dict set source_of $inst $source
-  if {[scan_first_stage $inst]} { dict set forbidden_ends $inst 1 }
+  if {[scan_first_stage $inst]} {
+    dict set forbidden_ends $inst 1
+    dict set first_stages $inst 1
+  }
 }
 if {![dict size $trees]} {
   utl::error FLW 921 "No scan registers found."
@@ -215,6 +219,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     if {$other < 0 || $other >= [llength $order]} {
       utl::error FLW 924 "Chain $chain has no register allowed at its ends."
+    }
+    set item [lindex $order $index]
+    lset order $index [lindex $order $other]
+    lset order $other $item
+  }
+  # Nor in front of a lockup latch, whose data pin has no scan mux to
+  # deselect it in operation: swap in the nearest register of the same tree
+  for {set index 0} {$index < [llength $order] - 1} {incr index} {
+    set inst [lindex $order $index 0]
+    set source [dict get $source_of $inst]
+    if {$source eq [dict get $source_of [lindex $order [expr {$index + 1}] 0]]} continue
+    if {![dict exists $first_stages $inst]} continue
+    set other [expr {$index - 1}]
+    while {$other >= 0 && ([dict exists $first_stages [lindex $order $other 0]]
+                           || [dict get $source_of [lindex $order $other 0]] ne $source)} {
+      incr other -1
+    }
+    if {$other < 0 || [dict get $source_of [lindex $order $other 0]] ne $source} {
+      utl::error FLW 925 "Chain $chain has no register to put in front of its lockup latch."
     }
     set item [lindex $order $index]
     lset order $index [lindex $order $other]
