@@ -36,7 +36,13 @@ set outside [at_mean_arrival clk]
 # of the period for its side and leaves 60% (7.2 ns) to the top's wires,
 # collar muxes and capture registers. Where the routed top needs more, on
 # either edge, the budget file gives the port that figure.
-source [file join [file dirname [info script]] budgets.tcl]
+# The flow reads a copy of this file from its results folder, so the budget
+# file is found from the flow's script folder there
+set budget_file [file join [file dirname [info script]] budgets.tcl]
+if {![file exists $budget_file] && [info exists ::env(FLOW_SCRIPTS)]} {
+  set budget_file [file join $::env(FLOW_SCRIPTS) .. .. sdc lane budgets.tcl]
+}
+source $budget_file
 foreach {ports budget} [dict get $lane_budgets func] {
   lassign $budget direction latest earliest
   if {$direction eq "input"} {

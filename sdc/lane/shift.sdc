@@ -31,7 +31,13 @@ set outside [at_mean_arrival clk]
 
 # Boundary budgets
 # Capture keeps the functional shares, and the routed top's figures in shift
-source [file join [file dirname [info script]] budgets.tcl]
+# The flow reads a copy of this file from its results folder, so the budget
+# file is found from the flow's script folder there
+set budget_file [file join [file dirname [info script]] budgets.tcl]
+if {![file exists $budget_file] && [info exists ::env(FLOW_SCRIPTS)]} {
+  set budget_file [file join $::env(FLOW_SCRIPTS) .. .. sdc lane budgets.tcl]
+}
+source $budget_file
 foreach {ports budget} [dict get $lane_budgets shift] {
   lassign $budget direction latest earliest
   if {$direction eq "input"} {
