@@ -112,3 +112,80 @@ reason = "scan chains are stitched after global placement; the RTL ties scan_out
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "sky130_fd_sc_hd__dlxtn lockup latches where a chain passes between the core tree and the APB registers' test-mux tree"
+
+# Constant and unread port bits
+[[allow]]
+what = "constant_output"
+names = ["bin_data[28]", "bin_data[29]", "bin_data[60]", "bin_data[61]", "bin_data[92]", "bin_data[93]", "bin_data[124]", "bin_data[125]"]
+reason = "bits 29:28 of every record slot are 0 for a marker and a tile record alike (Bentong-BIN interface, Bin records)"
+
+[[allow]]
+what = "constant_output"
+names = ["bin_data[62]", "bin_data[94]", "bin_data[126]"]
+reason = "only slot 0 carries a marker (kind 1), so bit 30 of slots 1 to 3 is 0: they hold a tile record (kind 2) or are empty (Bentong-BIN interface, Bin records)"
+
+[[allow]]
+what = "constant_output"
+names = ["prdata[18]", "prdata[20]", "prdata[21]", "prdata[23]", "prdata[24]", "prdata[26]", "prdata[27]", "prdata[28]", "prdata[29]", "prdata[31]"]
+reason = "no APB register uses bits 31:18, and the ID value 0x4249_4E01 has these bits at 0 (its bits 30, 25, 22 and 19 are 1 and stay driven) (Bentong-BIN interface, APB registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "the only writable registers are ERROR (bits 4:0) and BIST_START (bits 7:0), so no register takes pwdata bits 31:8 (Bentong-BIN interface, APB registers)"
+
+# Clock-domain crossings
+# In shift the tester drives both resets as data on clk and the APB domain
+# runs on clk, so the reset and APB entries are limited to func and bist.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.release_stage", "u_core_reset_pclk.release_stage"]
+modes = ["func", "bist"]
+reason = "rst_n asserts asynchronously and is released through a two-flop reset_synchronizer on each clock (u_core_reset on clk, u_core_reset_pclk on pclk); the pin reaches only the flops' asynchronous clears, and with test_mode at 0 each domain takes release_stage[1]"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.release_stage", "u_apb_reset_core.release_stage"]
+modes = ["func", "bist"]
+reason = "presetn asserts asynchronously and is released through a two-flop reset_synchronizer on each clock (u_apb_reset on pclk, u_apb_reset_core on clk); the pin reaches only the flops' asynchronous clears, and with test_mode at 0 each domain takes release_stage[1]"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_registers.command_toggle", "u_apb_registers.request_seen", "u_apb_registers.end_toggle"]
+modes = ["func", "bist"]
+reason = "toggle handshake: command_toggle flips once for each request and enters clk through u_request_sync, the core's request_seen returns it through u_acknowledge_sync, and end_toggle flips once for each bist_end pulse and reaches pclk through u_end_sync; each is one register that flips at most once per handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_registers.error_bits", "u_intake.core_ready", "u_bist_controller.intake_hold"]
+modes = ["func", "bist"]
+reason = "status levels for STATUS and ERROR: each sticky error_bits flag has its own synchronizer in g_error_sync (the flags are independent, so one seen a cycle after another is harmless), core_ready goes through u_ready_sync, and bist_busy through u_bist_busy_sync; synthesis merged bist_busy into intake_hold, which is set and cleared in the same states"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_registers.command_kind", "u_apb_registers.command_data"]
+to = ["u_apb_registers.bist_mask", "u_apb_registers.bist_start", "u_apb_registers.error_bits", "u_apb_registers.refused"]
+modes = ["func", "bist"]
+reason = "held command data: command_kind and command_data load with the flip of command_toggle at launch and change only at the next launch, which waits for the acknowledge (waiting); the core reads them only under request_event, from u_request_sync, at least two clk cycles after the flip"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_controller.bist_done", "u_bist_controller.bist_fail"]
+to = ["u_apb_registers.done_status", "u_apb_registers.fail_status"]
+modes = ["func", "bist"]
+reason = "self-test results: bist_done and bist_fail load when the march ends, at least four cycles (RELEASE) before the bist_end pulse that flips end_toggle, and clear only at the next start, which the APB side cannot launch while busy; done_status and fail_status take them only under test_ended, once end_sync from u_end_sync has flipped"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_registers.refused"]
+to = ["u_apb_registers.aborted", "u_apb_registers.busy", "u_apb_registers.done_status", "u_apb_registers.end_expected", "u_apb_registers.fail_status", "u_apb_registers.pslverr"]
+modes = ["func", "bist"]
+reason = "the core's answer to a request: refused is written at the clk edge that sets request_seen and holds until the next request_event, which needs a new command_toggle that the APB side cannot launch while waiting; pclk reads it only under acknowledged, when acknowledge_sync (request_seen through u_acknowledge_sync) equals command_toggle, so it has been stable for two pclk cycles"
+
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.state_write_data[24]", "u_lane*.state_write_data[25]", "u_lane*.state_write_data[26]", "u_lane*.state_write_data[27]", "u_lane*.state_write_data[28]", "u_lane*.state_write_data[29]", "u_lane*.state_write_data[30]", "u_lane*.state_write_data[31]"]
+to = ["bank*.macro.u_sram.din0"]
+reason = "bits 31:24 of the tile-state word are reserved and tied to 0 inside the lane, so the lane's Liberty view gives these pins no clock arc"
