@@ -10,44 +10,191 @@ over APB.
 
 It is delivered as one hard block, ``binner``, in sky130 with the sky130hd
 cells. The block holds four instances of the hardened lane and eight SRAM
-macros, and uses the routing layers up to met5. Its outline is
-3,600 x 1,800 um, and each lane instance is 715.3 x 522.24 um. The ports, formats, registers, self-test and resets are
-specified in *Bentong-BIN interface*, and the floorplan and budgets in
-*Bentong-BIN implementation plan*. This is a first cut of the notes.
+macros, and uses the routing layers met1 to met5. The ports, formats,
+registers, self-test and resets are specified in *Bentong-BIN interface*, the
+floorplan and budgets in *Bentong-BIN implementation plan*, and the scan and
+self-test for the test group in *Bentong-BIN scan and self-test*.
+
+The block is not signed off. The views and figures below come from the
+routed lane of run ``lane_route_2`` (sign-off run ``signoff_lane_2``) and the
+routed top of run ``binner_route_1`` (sign-off run ``signoff_binner_1``).
+Every figure that rests on the SRAMs' typical Liberty view is an estimate.
 
 Hand-off views
 --------------
 
+``make handoff`` rebuilds both levels and collects the views under
+``build/handoff``, and ``make handoff-collect`` collects them from the build
+as it stands. The collection fails when a view is missing, when the sign-off
+netlists and parasitics are not from the current databases, when the top GDS
+does not hold four lane layouts, or when a standalone constraint file does
+not read back as the project's own. ``MANIFEST.txt`` lists every file with
+its size, checksum, content, the step that made it and the commit.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 30 70
 
-   * - view
+   * - files
      - content
-   * - GDS
-     - the top with its four lane instances and the eight macros
-   * - LEF
-     - the top's abstract with pins, obstructions and supply pins
-   * - Liberty
-     - timing models of the top at ss_100C_1v60, ff_n40C_1v95 and
-       tt_025C_1v80
-   * - netlists and SPEF
-     - the top and the lane, with extracted parasitics per corner
-   * - lane abstracts and budgets
-     - the lane's LEF, its Liberty per corner and its port budgets
-   * - constraints
-     - one SDC per mode (``func``, ``shift``, ``bist``) for each level
-   * - scan description
-     - chain count, order and length, scan ports, lockup latches and the
-       settings of ``test_mode`` and ``scan_en``
-   * - self-test description
-     - the march, the memory numbers and the register sequence below
+   * - ``binner/binner.gds``
+     - the top with its four lane instances and the eight macros merged
+   * - ``binner/binner.v``, ``binner.pg.v``
+     - the top's netlist, lanes and SRAMs as cells, without and with supply
+       connections
+   * - ``binner/binner_CORNER.spef``
+     - the top's parasitics at ss_100C_1v60 (max RC), ff_n40C_1v95 (min RC)
+       and tt_025C_1v80
+   * - ``lane/``
+     - the lane's GDS, netlists and parasitics as for the top, its abstract
+       (``lane.lef``) and its timing model at each corner
+       (``lane_CORNER.lib``)
+   * - ``sdc/LEVEL/MODE.sdc``
+     - standalone constraints of both levels in ``func``, ``shift`` and
+       ``bist``, each exception with its reason
+   * - ``test/``
+     - the scan and self-test files, the pin table and the supply pin shapes
 
-Figures that rest on the SRAMs' typical Liberty view are estimates. Until the
-block is signed off, the README says so.
+The lane's port budgets are its input and output delays in
+``sdc/lane/*.sdc`` (7.2 ns outside on every functional port, derived in
+*Bentong-BIN implementation plan*, section Timing budgets). The standalone
+constraints were written from the project's constraints on the routed
+databases, and each was read back alone and gave the same worst setup and
+hold slack at ss_100C_1v60 as the original. Their port delays count from a
+named register near the mean clock arrival of this layout, so they must be
+written again for a new layout. The top's own abstract and timing model are
+not produced yet.
+
+Outline
+-------
+
+The die is 3,600 x 1,800 um, with its core from (19.78, 10.88) to
+(3,579.72, 1,789.12) um. The lanes sit in a row above the south strip and the
+macros in two rows above them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - instances
+     - orientation
+     - lower left corners (um)
+   * - ``u_lane0`` to ``u_lane3`` (715.3 x 522.24)
+     - R0
+     - (310.04, 73.44), (1,064.90, 73.44), (1,819.76, 73.44),
+       (2,574.62, 73.44)
+   * - ``bank0`` to ``bank3`` (256 words)
+     - R0
+     - (427.80, 756.16), (1,182.66, 756.16), (1,937.52, 756.16),
+       (2,692.38, 756.16)
+   * - ``pool0``, ``pool1`` (512 words)
+     - R0
+     - (102.58, 1,278.40), (2,813.82, 1,278.40)
+   * - ``store0``, ``store1`` (512 words)
+     - MX
+     - (951.28, 1,278.40), (1,965.12, 1,278.40)
+
+Pins
+----
+
+Every signal pin is on met2. The 240 pins of the hub stream, the bin records
+and the pool port sit on the north edge in that order, least significant bit
+first from the west, from ``hub_valid`` at x = 79.8 um to
+``pool_data[31]`` at x = 3,529.8 um. The 135 pins of APB, clocks, resets and
+test sit on the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - edge
+     - pins, west to east
+     - x (um)
+   * - north
+     - ``hub_valid``, ``hub_ready``, ``hub_data[0:63]``
+     - 79.8 to 1,150.2
+   * - north
+     - ``bin_valid``, ``bin_ready``, ``bin_data[0:127]``
+     - 1,250.1 to 2,600.2
+   * - north
+     - ``pool_read``, ``pool_ready``, ``pool_addr[0:9]``, ``pool_data[0:31]``
+     - 2,750.1 to 3,529.8
+   * - south
+     - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``prdata``,
+       ``pready``, ``pslverr``
+     - 250.0 to 1,567.0
+   * - south
+     - ``pclk``, ``presetn``, ``rst_n``, ``clk``
+     - 1,583.6 to 1,800.2
+   * - south
+     - ``test_mode``, ``scan_en``, ``scan_in[0:23]``, ``scan_out[0:23]``
+     - 1,999.9 to 3,350.0
+
+``test/pins.csv`` gives every pin's position, generated from the routed top.
+
+Supplies
+--------
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. The standard
+cells' ``VPWR`` and ``VGND``, the SRAMs' ``vccd1`` and ``vssd1`` and the
+lanes' ``VDD`` and ``VSS`` join them. The supply pins are the top's 130 met5
+horizontal straps, 65 of each net, 1.6 um wide, 27.2 um apart for each net
+and alternating every 13.6 um (``test/supply_pins.csv``). Each runs across
+the core from x = 19.78 to 3,579.72 um and ends 19.78 um inside the die
+edge. Under them the top has met4 vertical straps at a pitch of 27.14 um and
+met1 rails. The met5 straps
+cross the lanes and the macros, which block met1 to met4, and join the lanes'
+met4 supply pins and the macros' met4 stripes through vias.
+
+Met5 is the kit's top metal, so the chip cannot route over the block. It
+joins every strap on met5 at the block's west or east end, or both. The IR
+drop figures assume that every strap is fed. The block's budget for static IR
+drop is 3% per rail from its supply pins, shared as 2% for the top and 1% for
+the lane, and the chip's own drop up to the pins comes on top.
 
 Clocks and resets
 -----------------
+
+``clk`` enters at x = 1,800.2 um on the south edge, at the foot of the
+channel between ``u_lane1`` and ``u_lane2``, and ``pclk`` at x = 1,583.6 um.
+The insertion delay below is the mean propagated clock arrival at the top's
+own registers in ``func``, and a lane register sees the top's arrival at the
+lane's clock pin plus the lane's own insertion delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - clock, run
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+     - skew at ss
+   * - ``clk``, top, ``signoff_binner_1``
+     - 4.588 ns
+     - 2.520 ns
+     - 1.660 ns
+     - 872 ps
+   * - ``pclk``, top, ``signoff_binner_1``
+     - 1.559 ns
+     - 0.864 ns
+     - 0.568 ns
+     -
+   * - ``clk``, inside the lane, ``signoff_lane_2``
+     - 2.447 ns
+     - 1.350 ns
+     - 0.891 ns
+     - 293 ps
+   * - ``clk``, top, final run
+     - to be filled
+     - to be filled
+     - to be filled
+     - to be filled
+   * - ``pclk``, top, final run
+     - to be filled
+     - to be filled
+     - to be filled
+     -
 
 .. list-table::
    :header-rows: 1
@@ -56,78 +203,108 @@ Clocks and resets
    * - signal
      - what the chip provides
    * - ``clk``
-     - 83.3 MHz in operation and self-test, and the tester's 25 MHz in scan
+     - 83.3 MHz (12.0 ns) in operation and self-test, and the tester's
+       25 MHz in scan
    * - ``pclk``
-     - 50 MHz from the system fabric, asynchronous to ``clk``, and unused
-       while ``test_mode`` is 1
+     - 50 MHz (20.0 ns) from the system fabric, asynchronous to ``clk``, and
+       unused while ``test_mode`` is 1
    * - ``rst_n``
-     - active low, asserted asynchronously for at least 24 ns
+     - active low, asserted asynchronously for at least 24 ns (two ``clk``
+       periods)
    * - ``presetn``
-     - active low, asserted asynchronously for at least 40 ns
+     - active low, asserted asynchronously for at least 40 ns (two ``pclk``
+       periods)
 
-Each reset may be asserted alone, and the outcome is given in *Bentong-BIN
+Each reset may be asserted alone, with the outcome given in *Bentong-BIN
 interface*, section Resets. The releases are synchronized inside the block,
-so the chip need not align them with a clock. In scan the reset synchronizers
-are bypassed and both resets reach the flip-flops directly, so the tester
-holds them high through shift and capture.
+so the chip need not align them with a clock. After ``rst_n`` rises the
+binner clears every tile, about 160 cycles, before it raises ``hub_ready``.
+In scan the synchronizers are bypassed and both resets reach the flip-flops
+directly.
 
-Pins
-----
+Ports and latency
+-----------------
 
-The hub stream, the bin records and the pool port sit on the north edge in
-that order, least significant bit first from the west. APB, clocks, resets,
-test control and scan sit on the south edge. The top LEF gives every
-position. The hub abuts the north edge, and the rasterizer's pool port is
-timed for a path across the die. The delay each port leaves outside the block
-is in *Bentong-BIN implementation plan*, section Timing budgets.
+Every output comes from a register and every input goes straight into one,
+except ``pool_data``, which selects between the two pools' capture registers.
+The block leaves 4.8 ns of the 12 ns period outside on the hub stream and the
+bin records (the hub abuts the north edge), 6.6 ns on the pool port (the
+rasterizer is across the die) and 10 ns of the 20 ns ``pclk`` period on APB,
+all counted from the mean clock arrival.
 
-Supplies and power
-------------------
+A pool read is taken at a rising edge with ``pool_read`` and ``pool_ready``
+high. Counting that cycle as cycle 0, ``pool_data`` carries the word in
+cycle 3 and holds it until the next read's word replaces it. One read can be
+taken in every cycle. ``pool_ready`` is low in reset, for at most four cycles
+after it, and while the self-test owns either pool.
 
-The block has one supply and one ground. The SRAMs' ``vccd1`` and ``vssd1``
-pins and the standard cells' ``VPWR`` and ``VGND`` pins join them, under the
-net names used by the flow. The supply pins are the met5 straps shown in the
-top LEF. Met5 is the kit's top metal, so the chip cannot route over the block
-and connects its supply where the straps reach the block's west and east
-edges.
+Modes
+-----
 
-The block's budget for static IR drop is 3% per rail, counted from its supply
-pins. The chip's own drop up to those pins comes on top. The block's
-power in operation and in self-test is to be taken from the sign-off run,
-which uses the activity of the testbench's workload run. No figure is given
-here yet.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 18 42
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+     - case settings in its constraints
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 12.0 ns, ``pclk`` 20.0 ns
+     - both test pins held at 0
+   * - ``shift``
+     - 1
+     - free
+     - ``clk`` 40.0 ns
+     - ``test_mode`` at 1, ``scan_en`` left free so that shift and capture
+       are both timed
+   * - ``bist``
+     - 0
+     - 0
+     - ``clk`` 12.0 ns, ``pclk`` 20.0 ns
+     - as ``func``, and the BIST controller's collar selects held at 1
+
+The lane has no macros, so its ``bist`` constraints equal its ``func``
+constraints.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - mode
+     - power
+     - source
+   * - ``func``
+     - 189.1 mW
+     - the top with its four lanes at tt_025C_1v80 with the activity of the
+       bench's workload run (``signoff_binner_1``), the SRAMs by their
+       typical Liberty view. The lane alone takes 16.4 mW
+       (``signoff_lane_2``).
+   * - ``bist``
+     - 413.8 mW, estimate
+     - the IR-drop analysis at tt_025C_1v80 with all eight SRAMs marching at
+       6 mW each and the cells at their default activity
+       (``scripts/ir_drop.tcl`` on the routed levels)
+   * - ``shift``
+     - not measured
+     -
 
 Memory self-test from software
 ------------------------------
 
 The self-test ends the frame. The tiles are cleared and both pools restart,
-so the hub must start a new frame afterwards, and software may start the test
-only once the rasterizer has finished with every clip list.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 30 62
-
-   * - step
-     - access
-     - expect
-   * - 1
-     - read ``BIST_STATUS`` (0x014)
-     - ``busy`` is 0
-   * - 2
-     - write the memory mask to ``BIST_START`` (0x010)
-     - ``pslverr`` 0, or 1 if the start was refused because a test is
-       running or the core is in reset
-   * - 3
-     - read ``BIST_STATUS`` until ``busy`` is 0
-     - ``done`` equals the mask, ``fail`` is 0 and ``aborted`` is 0
-   * - 4
-     - read ``ERROR`` (0x008)
-     - no new error bits
-
-While the test runs, ``hub_ready`` stays low once the primitive in progress
-has been taken, and ``pool_ready`` is low if a pool is selected. A set
-``aborted`` means that a reset ended the test, and the test is started again.
+so software may start it only once the rasterizer has finished with every
+clip list, and the hub must start a new frame afterwards. While it runs,
+``hub_ready`` stays low once the primitive in progress has been taken, and
+``pool_ready`` is low if a pool is selected. A test of all eight macros takes
+about 5,830 cycles (70 us) on an idle binner. The register sequence is in
+*Bentong-BIN scan and self-test*, section Memory self-test.
 
 Rasterizer obligations
 ----------------------
@@ -137,31 +314,54 @@ rasterizer has finished reading the clip lists of the frame. The chip must
 give the hub and software a way to know this. The rasterizer reads a node
 only when a record or a node already read names it, and takes the clip of
 each linked level by the walk in *Bentong-BIN interface*, section Clip lists.
-A pool read is taken only while ``pool_ready`` is high.
 
-Test pins
----------
+Test
+----
+
+In scan the tester holds ``test_mode`` at 1 and shifts 24 chains at 25 MHz
+on ``clk`` with ``scan_en`` at 1. In operation and self-test the chip ties
+``test_mode`` and ``scan_en`` to 0 and ``scan_in`` to 0, and leaves
+``scan_out`` open. The memory self-test needs no test pin. The chains,
+lockup latches and protocol are in *Bentong-BIN scan and self-test*.
+
+Known limits and open items
+---------------------------
+
+These stand with their figures in the project's list of pending items, and
+the block is handed over from its best routed databases while they are open.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 24 50
+   :widths: 30 70
 
-   * - pin
-     - in operation and self-test
-     - in scan
-   * - ``test_mode``
-     - 0
-     - 1
-   * - ``scan_en``
-     - 0
-     - 1 to shift, 0 to capture
-   * - ``scan_in``, ``scan_out``
-     - ``scan_in`` held at 0
-     - one bit per chain, shifted at the tester's 25 MHz on ``clk``
-
-There are 24 chains, four in each lane (753 or 754 registers) and eight in
-the top (787 or 788), on ``scan_in`` and ``scan_out`` bits 0 to 23, lane l's
-chain j on bit 4 l + j. The flow's placement log lists each chain with its
-first and last register and its lockup latches. In scan the APB domain runs on
-``clk`` through the test clock mux. The memory self-test runs at the core
-clock with ``test_mode`` at 0 and needs no test pins.
+   * - item
+     - state
+   * - clock skew
+     - 293 ps inside the lane at ss against 150 ps, 872 ps over the top's own
+       sinks against 300 ps, and 1,305 ps flat. The top's tree has no
+       planned trunk yet.
+   * - flat hold
+     - Hold misses by up to 0.105 ns at ff on paths from a lane into the top
+       and by 0.080 ns in ``shift`` on the reset input, which each level
+       alone meets. Setup is met flat in every mode (+0.125 ns at ss).
+   * - top sign-off run
+     - 114 crossings not yet listed with their schemes, constant outputs and
+       unread inputs not yet listed, 251 slew misses (worst 2.02 ns on an
+       SRAM address pin), port register skew 0.558 ns against 0.5 ns, and 3
+       LVS faults at a lane's edge from the clock-tree-stage lane abstract
+       that the top was routed on
+   * - lane mutants
+     - 24 of 30 caught against 26. The six survivors change no output at
+       the top's ports
+   * - size
+     - the top's own logic is 27,283 cells against the estimate of 15,000,
+       and the lane 21,405 against 16,000
+   * - top views
+     - no abstract or timing model of the top is produced yet
+   * - constraints
+     - check_setup on the top's ``func`` and ``bist`` constraints reports
+       ``rst_n`` and ``presetn`` without an input delay (they are bounded by
+       a maximum delay instead) and 75 APB clock pins reached by both
+       ``clk`` and ``pclk``, and on ``shift`` ``pclk`` without an input delay
+   * - SRAM timing
+     - the macros have a typical Liberty view only, derated by 10%
