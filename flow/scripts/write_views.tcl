@@ -10,12 +10,23 @@ read_lef $::env(SC_LEF)
 read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Functional constraints as sign-off reads them
+# Functional constraints as sign-off reads them, less the clock pin's driver.
+# The top drives that pin through its own tree, and with the driver the
+# fast view carried its 0.14 ns and slow edge into every arc, which made the
+# top see the lane's outputs 0.15 ns later than flat timing does.
 unset -nocomplain ::env(SDC_TEST_PINS)
 if {$stage ne "3_place"} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(SDC_SOURCE)
+set channel [open $::env(SDC_SOURCE)]
+set constraints [read $channel]
+close $channel
+set constraints [regsub -line {^set_driving_cell .*\[get_ports clk\]$} $constraints "# clock driver left out"]
+set view_sdc $::env(OBJECTS_DIR)/lane_view_$corner.sdc
+set channel [open $view_sdc w]
+puts $channel $constraints
+close $channel
+read_sdc $view_sdc
 if {$stage ne "3_place"} {
   set_propagated_clock [all_clocks]
 }
@@ -25,9 +36,6 @@ if {$stage eq "6_final"} {
   estimate_parasitics -placement
 }
 
-# The top drives the clock pin itself, and the model must not carry this
-# level's driver into every arc
-set_drive 0 [get_ports clk]
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(VIEW_DIR)
