@@ -23,8 +23,10 @@ stage_inputs = sha256sum flow/common.mk flow/$(1)/config.mk sdc/$(1)/*.sdc $(add
 scripts_floorplan_lane := scan_replace.tcl edge_pins.tcl lane_pins.tcl lane_pdn.tcl
 scripts_floorplan_binner := scan_replace.tcl edge_pins.tcl binner_pins.tcl binner_pdn.tcl binner_macros.tcl binner_tapcell.tcl
 scripts_place := scan_stitch.tcl tie_padding.tcl post_detail_place.tcl
-scripts_cts := tie_padding.tcl post_cts.tcl lane_cts.tcl lane_gate_drive.tcl binner_cts.tcl
-scripts_route := tie_padding.tcl pre_global_route.tcl post_global_route.tcl
+scripts_cts_lane := tie_padding.tcl post_cts.tcl lane_cts.tcl lane_gate_drive.tcl
+scripts_cts_binner := tie_padding.tcl post_cts.tcl binner_cts.tcl
+scripts_route_lane := tie_padding.tcl pre_global_route.tcl post_global_route.tcl
+scripts_route_binner := $(scripts_route_lane) binner_global_route.tcl binner_port_clocks.tcl
 scripts_final :=
 
 orfs_synth := do-yosys-canonicalize do-yosys do-1_synth
@@ -54,8 +56,8 @@ $(eval $(call stage_rule,lane,synth,,,$(call synth_inputs,lane)))
 $(eval $(call stage_rule,binner,synth,,sram-views lane-views,$(call synth_inputs,binner)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),floorplan,synth,,$(call stage_inputs,$(level),$(scripts_floorplan_$(level))))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),place,floorplan,,$(call stage_inputs,$(level),$(scripts_place)))))
-$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),cts,place,,$(call stage_inputs,$(level),$(scripts_cts)))))
-$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),route,cts,,$(call stage_inputs,$(level),$(scripts_route)))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),cts,place,,$(call stage_inputs,$(level),$(scripts_cts_$(level))))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),route,cts,,$(call stage_inputs,$(level),$(scripts_route_$(level))))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),final,route,,$(call stage_inputs,$(level),$(scripts_final)))))
 
 # Run-time copies of the SRAM views

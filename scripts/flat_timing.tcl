@@ -140,6 +140,13 @@ switch [setting FLAT_ROLE driver] {
       }
     }
     close $channel
+
+    # Hold misses by endpoint, for the top's hold ECO
+    set channel [open $report.hold_endpoints w]
+    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+      puts $channel "[get_full_name [get_property $path endpoint]] [format %.4f [get_property $path slack]]"
+    }
+    close $channel
     exit 0
   }
 

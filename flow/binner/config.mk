@@ -40,8 +40,18 @@ export IO_PLACER_V = met2
 
 export PLACE_DENSITY = 0.45
 
+# Repair keeps half of the slew and capacitance limits in hand at the top: the
+# antenna diodes and detours added after global routing took 251 pins of the
+# first routed top past the 1.5 ns slew limit (worst 2.02 ns, an SRAM address
+# pin behind its collar) with a fifth in hand
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 50
+
 # Clock tree: the SRAM clock pins leave the tree builder's macro tree and join
 # the register tree beside them; the lane pins keep their views' insertion delay
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/binner_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/binner_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -obstruction_aware
+
+# Routing: the port registers' clocks are checked on the global routes
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/binner_global_route.tcl
