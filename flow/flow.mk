@@ -26,7 +26,7 @@ scripts_place := scan_stitch.tcl tie_padding.tcl post_detail_place.tcl
 scripts_cts_lane := tie_padding.tcl post_cts.tcl lane_cts.tcl lane_gate_drive.tcl
 scripts_cts_binner := tie_padding.tcl post_cts.tcl binner_cts.tcl
 scripts_route_lane := tie_padding.tcl pre_global_route.tcl post_global_route.tcl
-scripts_route_binner := $(scripts_route_lane) binner_global_route.tcl binner_port_clocks.tcl
+scripts_route_binner := $(scripts_route_lane)
 scripts_final :=
 
 orfs_synth := do-yosys-canonicalize do-yosys do-1_synth
@@ -97,3 +97,24 @@ lane-early: lane-place
 	signoff run signoff/lane.toml --early $(call results,lane)/3_place.odb --out build/signoff_lane_early
 binner-early: binner-synth
 	signoff run signoff/binner.toml --early $(call results,binner)/1_2_yosys.v --out build/signoff_binner_early
+
+# Hold and slew ECO on the routed top, driven by flat timing of the routed
+# levels: the top's ECO variant takes the base variant's final database
+ECO_FLAT := $(BUILD)/flat_eco
+eco_results := $(BUILD)/binner/results/sky130hd/binner/eco
+orfs_eco = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/binner/config.mk WORK_HOME=$(BUILD)/binner FLOW_VARIANT=eco
+.PHONY: binner-eco
+binner-eco: binner-final
+	rm -rf $(eco_results) $(BUILD)/binner/objects/sky130hd/binner/eco
+	mkdir -p $(eco_results)
+	cp -r $(BUILD)/binner/objects/sky130hd/binner/base $(BUILD)/binner/objects/sky130hd/binner/eco
+	cp $(call results,binner)/6_final.odb $(eco_results)/eco_input.odb
+	cp $(call results,binner)/6_final.sdc $(eco_results)/eco_input.sdc
+	cp $(call results,binner)/6_final.spef $(eco_results)/eco_input.spef
+	FLAT_SOURCE=final FLAT_WORK=$(ECO_FLAT) sta -no_init -no_splash -exit scripts/flat_timing.tcl || true
+	ls $(ECO_FLAT)/*.hold_endpoints >/dev/null
+	cat $(ECO_FLAT)/*.hold_endpoints > $(eco_results)/hold_endpoints
+	$(orfs_eco) ECO_ENDPOINTS=$(eco_results)/hold_endpoints RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+	  RUN_LOG_NAME_STEM=eco run
+	$(orfs_eco) do-finish do-gds

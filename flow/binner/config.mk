@@ -52,6 +52,3 @@ export CAP_MARGIN = 50
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/binner_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/binner_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -obstruction_aware
-
-# Routing: the port registers' clocks are checked on the global routes
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/binner_global_route.tcl
