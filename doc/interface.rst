@@ -471,10 +471,12 @@ Reads of 0x00C and of addresses above 0x014 return 0 with ``pslverr``.
 Memory self-test
 ----------------
 
-The self-test runs March C- on port 0 of each selected memory and then reads
-every word once more through port 1:
-``{any(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); any(r0)}``, then
-``up(r0)`` on port 1, with all-zero and all-one words and every byte enabled.
+The self-test runs March C- on each selected memory,
+``{any(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); any(r0)}``, with
+all-zero and all-one words and every byte enabled. Every write goes through
+port 0 and every read through port 1, the ports that the binner writes and
+reads in operation, so the march also covers the read path of port 1. Port 0
+is never read.
 
 A write of a non-zero mask to ``BIST_START`` is a request. It is refused with
 ``pslverr`` while ``BIST_STATUS.busy`` is 1, while ``STATUS.bist`` is 1 or
@@ -497,8 +499,9 @@ binner then:
 
 The self-test therefore ends the frame, whichever memory it marches. Software
 starts it only once the rasterizer has finished with every clip list, as for
-``FRAME``. A 512-word memory takes about 5,700 cycles and a 256-word one about
-2,900.
+``FRAME``. The march itself takes 10 N + 4 cycles for N words. From the
+request to the end, on an idle binner, a 512-word memory takes about 5,300
+cycles and a 256-word one about 2,800.
 
 Resets
 ------

@@ -75,14 +75,17 @@ sdc = ["sdc/binner/shift.sdc"]
 name = "bist"
 sdc = ["sdc/binner/bist.sdc"]
 
-# Run-time copies of the SRAM LEFs with antenna gate areas on the inputs
+# Run-time copies of the SRAM LEFs with antenna gate areas on the inputs, and
+# the kit's simulation models with our fault injection
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v", "tb/sram_faults.sv"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v", "tb/sram_faults.sv"]
 
 [[macro]]
 name = "lane"

@@ -58,9 +58,11 @@ sdc = ["sdc/lane/bist.sdc"]
 # SRAM models of the top's memories
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v", "tb/sram_faults.sv"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v", "tb/sram_faults.sv"]
 
 # Coverage exclusions
 [[coverage.exclude]]

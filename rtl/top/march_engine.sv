@@ -1,11 +1,10 @@
 // March C- engine for one dual-port SRAM macro.
-// The sequencer walks the six March C- elements on port 0, one operation per
-// cycle, and then reads every word once through port 1. Read data leaves the
-// macro after the falling edge, so it is captured at the next rising edge and
-// compared one cycle later, with the expected value carried down a short pipeline.
-// Each port has its own capture register and compare, because the two ports'
-// data pins lie on opposite edges of the macro and only the one-bit results may
-// cross it.
+// The sequencer walks the six March C- elements, one operation per cycle,
+// writing through port 0 and reading through port 1 as the binner does in
+// operation. Port 0's read data (dout0) is left unread, because nothing reads
+// through port 0 outside the self-test. Read data leaves the macro after the
+// falling edge, so it is captured at the next rising edge and compared one
+// cycle later, with the expected value carried down a short pipeline.
 module march_engine #(
   parameter int ADDR_WIDTH = 9
 ) (
@@ -26,7 +25,7 @@ module march_engine #(
   input  logic [31:0]           dout1
 );
 
-  localparam logic [2:0] LAST_ELEMENT = 3'd6;
+  localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
   // Sequencer state
   logic                  active;
@@ -43,22 +42,16 @@ module march_engine #(
   // Check pipeline
   logic        check_issue;
   logic        expect_issue;
-  logic        port1_issue;
   logic        check_sample;
   logic        expect_sample;
-  logic        port1_sample;
   logic        check_capture;
   logic        expect_capture;
-  logic        port1_capture;
-  logic [31:0] read_data0;
-  logic [31:0] read_data1;
-  logic        mismatch0;
-  logic        mismatch1;
+  logic [31:0] read_data;
+  logic        mismatch;
 
   // Operation decode
   logic operation_write;
   logic operation_value;
-  logic operation_port1;
   logic descending;
   logic two_operations;
   logic last_address;
@@ -67,7 +60,6 @@ module march_engine #(
   always_comb begin
     operation_write = 1'b0;
     operation_value = 1'b0;
-    operation_port1 = 1'b0;
     case (element)
       3'd0: begin
         operation_write = 1'b1;
@@ -80,11 +72,8 @@ module march_engine #(
         operation_write = second_operation;
         operation_value = !second_operation;
       end
-      3'd5: begin
-        operation_write = 1'b0;
-      end
       default: begin
-        operation_port1 = 1'b1;
+        operation_write = 1'b0;
       end
     endcase
   end
@@ -134,7 +123,7 @@ module march_engine #(
       end
 
       // Compare stage
-      if (check_capture && (port1_capture ? mismatch1 : mismatch0)) begin
+      if (check_capture && mismatch) begin
         fail <= 1'b1;
       end
 
@@ -158,17 +147,15 @@ module march_engine #(
       address_out  <= '0;
       check_issue  <= 1'b0;
       expect_issue <= 1'b0;
-      port1_issue  <= 1'b0;
     end else begin
-      csb0         <= !(issue && !operation_port1);
+      csb0         <= !(issue && operation_write);
       web0         <= !(issue && operation_write);
-      csb1         <= !(issue && operation_port1);
+      csb1         <= !(issue && !operation_write);
       check_issue  <= issue && !operation_write;
       if (running) begin
         write_value  <= operation_value;
         address_out  <= address;
         expect_issue <= operation_value;
-        port1_issue  <= operation_port1;
       end
     end
   end
@@ -178,31 +165,22 @@ module march_engine #(
     if (!rst_n) begin
       check_sample   <= 1'b0;
       expect_sample  <= 1'b0;
-      port1_sample   <= 1'b0;
       check_capture  <= 1'b0;
       expect_capture <= 1'b0;
-      port1_capture  <= 1'b0;
-      read_data0     <= '0;
-      read_data1     <= '0;
+      read_data      <= '0;
     end else begin
       check_sample   <= check_issue && !abort;
       expect_sample  <= expect_issue;
-      port1_sample   <= port1_issue;
       check_capture  <= check_sample && !abort;
       expect_capture <= expect_sample;
-      port1_capture  <= port1_sample;
-      if (check_sample && !port1_sample) begin
-        read_data0 <= dout0;
-      end
-      if (check_sample && port1_sample) begin
-        read_data1 <= dout1;
+      if (check_sample) begin
+        read_data <= dout1;
       end
     end
   end
 
-  // Compare per port
-  assign mismatch0 = read_data0 != {32{expect_capture}};
-  assign mismatch1 = read_data1 != {32{expect_capture}};
+  // Compare
+  assign mismatch = read_data != {32{expect_capture}};
 
   assign wmask0 = 4'hF;
   assign addr0  = address_out;
