@@ -1464,6 +1464,124 @@ module binner_tb;
     check_error("self-test");
   endtask
 
+  function automatic string memory_name(int number);
+    string names[8] = '{"store0", "store1", "pool0", "pool1", "bank0", "bank1", "bank2", "bank3"};
+    return names[number];
+  endfunction
+
+  // Fault rounds from +port and one plusarg per fault class: +stuck0=store0,pool1,bank2 puts a stuck-at-0 fault on
+  // store0 in the first round, on pool1 in the second and on bank2 in the third. The SRAM models read the same
+  // plusargs. rounds holds eight entries per round, the fault class of each memory or "".
+  function automatic bit plan_fault_rounds(ref string rounds[$], output string error);
+    string class_names[5] = '{"stuck0", "stuck1", "transition", "coupling", "address"};
+    int port;
+    error = "";
+    rounds.delete();
+    port = 0;
+    void'($value$plusargs("port=%d", port));
+    if (port != 0 && port != 1) begin
+      error = $sformatf("+port=%0d names no port", port);
+      return 0;
+    end
+    foreach (class_names[c]) begin
+      string text;
+      string items[$];
+      int first;
+      if (!$value$plusargs({class_names[c], "=%s"}, text))
+        continue;
+      if (port == 1 && class_names[c] == "coupling") begin
+        error = "port 1 only reads, so it has no coupling fault";
+        return 0;
+      end
+      first = 0;
+      for (int i = 0; i <= text.len(); i++)
+        if (i == text.len() || text[i] == ",") begin
+          if (i > first)
+            items.push_back(text.substr(first, i - 1));
+          first = i + 1;
+        end
+      foreach (items[round]) begin
+        int number;
+        number = -1;
+        for (int m = 0; m < 8; m++)
+          if (memory_name(m) == items[round])
+            number = m;
+        if (number < 0) begin
+          error = $sformatf("+%s names no memory %s", class_names[c], items[round]);
+          return 0;
+        end
+        while (rounds.size() < (round + 1) * 8)
+          rounds.push_back("");
+        if (rounds[round * 8 + number] != "") begin
+          error = $sformatf("%s carries two faults in round %0d", items[round], round + 1);
+          return 0;
+        end
+        rounds[round * 8 + number] = class_names[c];
+      end
+    end
+    if (rounds.size() == 0)
+      error = "no fault class given";
+    return rounds.size() != 0;
+  endfunction
+
+  // Self-test of one memory in a fault round. A fault that the test misses is counted, and the rounds go on.
+  task automatic fault_self_test(int number, string fault_class, int round, ref int missed);
+    bit [31:0] value;
+    bit [31:0] expect_value;
+    string where;
+    where = $sformatf("round %0d, %s", round + 1, memory_name(number));
+    if (fault_class != "")
+      where = {where, " with ", fault_class};
+    expect_value = 32'(1 << number);
+    if (fault_class != "")
+      expect_value |= 32'(1 << (number + 8));
+    apb_write(REGISTER_BIST_START, 32'(1 << number));
+    apb_read(REGISTER_BIST_STATUS, value);
+    if (value != 32'h0001_0000)
+      fail($sformatf("%s: BIST_STATUS reads %08h after the start, expected busy alone", where, value));
+    wait_bist_idle(8000, value);
+    if (fault_class != "" && value == 32'(1 << number)) begin
+      $display("missed %s", where);
+      missed++;
+    end else if (value != expect_value) begin
+      fail($sformatf("%s: BIST_STATUS reads %08h after the test, expected %08h", where, value, expect_value));
+    end else if (fault_class != "") begin
+      $display("found %s", where);
+    end
+    wait_hub_ready(2000);
+    settle_clear($realtime);
+    plan.copy_from(model);
+  endtask
+
+  // Every memory in turn in each round, then all eight without a fault and operation
+  task automatic run_selftest_fault();
+    string rounds[$];
+    string error;
+    int faults;
+    int missed;
+    if (!plan_fault_rounds(rounds, error)) begin
+      fail(error);
+      return;
+    end
+    faults = 0;
+    missed = 0;
+    for (int round = 0; round < rounds.size() / 8; round++)
+      for (int number = 0; number < 8; number++) begin
+        if (rounds[round * 8 + number] != "")
+          faults++;
+        fault_self_test(number, rounds[round * 8 + number], round, missed);
+      end
+    $display("faults %0d in %0d rounds, %0d found", faults, rounds.size() / 8, faults - missed);
+
+    self_test(8'hFF, "all eight without a fault");
+    send(panel_fill(OP_PUSH));
+    stream_fills(20);
+    clip_and_walk();
+    check_error("fault self-test");
+    if (missed != 0)
+      fail($sformatf("%0d of %0d faults not found", missed, faults));
+  endtask
+
   // Resets in traffic, in a self-test and in the first cycle after
   task automatic first_cycle_probe();
     send(make(OP_FILL));
@@ -1762,6 +1880,7 @@ module binner_tb;
       "directed": run_directed();
       "classify": run_classify();
       "selftest": run_selftest();
+      "selftest_fault": run_selftest_fault();
       "resets": run_resets();
       "reset_offsets": run_reset_offsets();
       default: fail($sformatf("unknown test %s", test_name));
