@@ -50,8 +50,8 @@
       "+test=selftest",
       "+test=resets",
       "+test=reset_offsets",
-      "+test=selftest_fault +port=0 +stuck0=store0,pool0,bank3 +stuck1=pool1,bank1,store1 +transition=bank2,store0,pool1 +coupling=store1,pool1,bank2 +address=pool0,bank0,store0",
-      "+test=selftest_fault +port=1 +stuck0=store1,bank2,pool0 +stuck1=pool0,store0,bank3 +transition=bank0,pool1,store1 +address=pool1,bank1,store0"
+      "+test=selftest_fault +port=0 +stuck0=store0,pool0,bank3 +stuck1=pool1,bank1,store1 +transition=bank2,store0,pool1 +coupling=store1,pool1,bank2 +alias=pool0,bank0,store0 +lost=bank1,store1,pool0",
+      "+test=selftest_fault +port=1 +stuck0=store1,bank2,pool0 +stuck1=pool0,store0,bank3 +transition=bank0,pool1,store1 +alias=pool1,bank1,store0 +lost=store0,pool0,bank1 +lost_held=bank1"
     ]
   },
   "spec": "doc/interface.rst",

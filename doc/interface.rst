@@ -478,6 +478,12 @@ port 0 and every read through port 1, the ports that the binner writes and
 reads in operation, so the march also covers the read path of port 1. Port 0
 is never read.
 
+One read-path fault is beyond March C-: an address that selects no word while
+port 1's outputs keep the last word read, because every read of the march
+expects the word of the read before it (except the first read of an element,
+at word 0 or N - 1). If such a read returns a fixed value instead, such as
+the precharged bit lines, the self-test finds it.
+
 A write of a non-zero mask to ``BIST_START`` is a request. It is refused with
 ``pslverr`` while ``BIST_STATUS.busy`` is 1, while ``STATUS.bist`` is 1 or
 while the core is in reset. After a ``presetn`` during a self-test,

@@ -171,10 +171,15 @@ the first stage of each of the four reset synchronizers) are scan registers,
 but no chain starts or ends on one, so the scan ports are timed against the
 core tree alone. They are marked in ``scan_order_binner.txt``.
 
-The macros' outputs are unknown to ATPG. 96 registers behind each macro
+The macros' outputs are unknown to ATPG. 64 registers behind each macro
 capture them (the collar's port 1 capture register and the march engine's
-two read registers), 768 in all, and ATPG must mask them in capture or model
-the macros. They are listed in ``scan_macro_captures.csv``.
+read register), 512 in all, and ATPG must mask them in capture or model the
+macros. They are listed in ``scan_macro_captures.csv``. These two counts are
+taken from the RTL. The routed top of ``binner_route_1``, on which the chain
+figures above rest, still holds the previous march engine with a second read
+register on port 0 (35 flip-flops more per engine), so it has 768 such
+registers and 280 more scan registers than the RTL gives now. The generated
+files list those until the top is rebuilt.
 
 Shift simulation
 ~~~~~~~~~~~~~~~~
@@ -260,9 +265,12 @@ only once the rasterizer has finished with every clip list.
 March
 ~~~~~
 
-Every engine runs March C- on port 0 and then reads every word once through
-port 1, one operation per cycle. Words are all zeros or all ones with every
-byte enabled.
+Every engine runs March C-, one operation per cycle, with every write through
+port 0 and every read through port 1. These are the ports that the binner
+writes and reads in operation, so the march covers port 1's read path as
+well as the cells. Port 0 is never read, and the engine does not use its read
+outputs. Words are all zeros or all ones with every byte
+enabled.
 
 .. list-table::
    :header-rows: 1
@@ -281,29 +289,24 @@ byte enabled.
    * - 1
      - up
      - r0, w1
-     - 0
+     - 1, 0
      - 2 N
    * - 2
      - up
      - r1, w0
-     - 0
+     - 1, 0
      - 2 N
    * - 3
      - down
      - r0, w1
-     - 0
+     - 1, 0
      - 2 N
    * - 4
      - down
      - r1, w0
-     - 0
+     - 1, 0
      - 2 N
    * - 5
-     - up
-     - r0
-     - 0
-     - N
-   * - 6
      - up
      - r0
      - 1
@@ -311,8 +314,9 @@ byte enabled.
 
 The two "any order" elements of March C- are built ascending. A read word
 leaves the macro after the falling edge, is captured at the next rising edge
-and compared one cycle later, so the engine sets ``done`` 4 cycles after its
-last operation. An engine therefore takes 11 N + 4 cycles.
+and compared one cycle later in the engine's one read register, so the engine
+sets ``done`` 4 cycles after its last operation. An engine therefore takes
+10 N + 4 cycles.
 
 Run time
 ~~~~~~~~
@@ -328,41 +332,120 @@ Run time
      - request to end, idle binner
    * - ``store0``, ``store1``, ``pool0``, ``pool1``
      - 512
-     - 5,636
-     - 67.6 us
-     - 5,829 cycles, 70.0 us
+     - 5,124
+     - 61.5 us
+     - 5,317 cycles, 63.8 us
    * - ``bank0`` to ``bank3``
      - 256
-     - 2,820
-     - 33.8 us
-     - 3,013 cycles, 36.2 us
+     - 2,564
+     - 30.8 us
+     - 2,757 cycles, 33.1 us
 
 The last column adds the controller's own cycles on a binner that is already
 empty: 16 to drain, 4 to settle, 2 to switch and start, the march and one
 cycle to see it end, 4 to release and 166 for the clear. Macros in one mask
 march together, so a mask takes as long as its largest macro, and all eight
-take 5,829 cycles. The crossings of the start and of ``busy`` between
+take 5,317 cycles. The crossings of the start and of ``busy`` between
 ``pclk`` and ``clk`` add a few cycles of each clock. A busy binner adds its
 drain, which depends on the work in flight.
 
 The bench run ``+test=selftest`` was timed with probes on the controller and
-the engines (``scripts/test_description.sh``). Every engine took 5,636 or
-2,820 cycles, and the 15 self-tests of that run took 3,449 to 14,483 cycles
+the engines (``scripts/test_description.sh``). Every engine took 5,124 or
+2,564 cycles, and the 15 self-tests of that run took 3,199 to 13,971 cycles
 from request to end, with the same settle, release and 166-cycle clear each
-time and a drain of 305 to 8,670 cycles behind the bench's traffic. The
+time and a drain of 304 to 8,670 cycles behind the bench's traffic. The
 bench checks that ``done`` equals the mask and ``fail`` is 0 after each test.
 
 Failures
 ~~~~~~~~
 
-A read that differs from the expected word in any bit, on either port and in
-any element, sets the engine's fail flag. The march still runs to the end,
-and ``BIST_STATUS`` then reads ``done`` for every selected memory and
-``fail`` for each memory with a wrong read. No failing address, element or
-bit is kept, so a failing macro is located by its memory number only. The
-flags hold until the next start. A ``rst_n`` during the test ends it with
+A read that differs from the expected word in any bit, in any element, sets
+the engine's fail flag. The march still runs to the end, and
+``BIST_STATUS`` then reads ``done`` for every selected memory and ``fail``
+for each memory with a wrong read. No failing address, element or bit is
+kept, so a failing macro is located by its memory number only. The flags
+hold until the next start. A ``rst_n`` during the test ends it with
 ``done`` 0 and ``aborted`` 1. After a ``presetn`` ``BIST_STATUS`` reads 0,
 and the binner still finishes the release and the clear.
+
+Fault runs
+~~~~~~~~~~
+
+The self-test is shown to find faults by two bench runs,
+``+test=selftest_fault +port=0`` and ``+port=1``. The SRAM simulation models
+of the bench carry fault injection, and one plusarg per fault class names
+the faulty macros in order of rounds. For example ``+stuck0=store1,bank2,pool0``
+gives ``store1`` a stuck-at-0 fault in the first round, ``bank2`` in the
+second and ``pool0`` in the third. In every round the bench marches each of
+the eight macros alone and expects ``fail`` on exactly the macros that carry
+a fault. The fault sits at a different word and bit in each macro and round.
+After the rounds all eight march together without a fault and must pass, and
+the bench sends traffic and checks every record against the model.
+
+With ``+port=0`` a fault is in the cell array. With ``+port=1`` it is in
+port 1's read path and every cell is good.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 28 16 16
+
+   * - plusarg
+     - fault, port 0 run
+     - fault, port 1 run
+     - macros, port 0 run
+     - macros, port 1 run
+   * - ``stuck0``
+     - a cell stuck at 0
+     - an output bit stuck at 0 on every read
+     - ``store0``, ``pool0``, ``bank3``
+     - ``store1``, ``bank2``, ``pool0``
+   * - ``stuck1``
+     - a cell stuck at 1
+     - an output bit stuck at 1 on every read
+     - ``pool1``, ``bank1``, ``store1``
+     - ``pool0``, ``store0``, ``bank3``
+   * - ``transition``
+     - a cell that cannot rise (first and third round) or fall (second)
+     - an output bit that keeps its last value when it should rise (first
+       and third round) or fall (second)
+     - ``bank2``, ``store0``, ``pool1``
+     - ``bank0``, ``pool1``, ``store1``
+   * - ``coupling``
+     - a rising write on a bit of another word flips the victim bit (first
+       and third round) or sets it (second)
+     - none, since port 1 has no cells of its own
+     - ``store1``, ``pool1``, ``bank2``
+     - none
+   * - ``alias``
+     - two addresses share one word
+     - a read of the address returns the other word
+     - ``pool0``, ``bank0``, ``store0``
+     - ``pool1``, ``bank1``, ``store0``
+   * - ``lost``
+     - writes to the address reach no cell, so the word keeps its content
+     - a read of the address selects no word and returns the precharged bit
+       lines (all ones)
+     - ``bank1``, ``store1``, ``pool0``
+     - ``store0``, ``pool0``, ``bank1``
+   * - ``lost_held``
+     - none
+     - a read of the address selects no word and the outputs keep the last
+       word read
+     - none
+     - ``bank1``
+
+Both runs pass. The port 0 run finds 18 of 18 faults and the port 1 run 15
+of 15, and the ``lost_held`` fault on ``bank1`` passes its self-test as the
+bench expects.
+
+That pass is a limit of March C-, not of the design. Apart from the first
+read of an element, at word 0 or N - 1, every read of the march expects the
+same word as the read before it, so outputs that keep the last word read
+always match. March C- finds an address that selects no word only when such
+a read returns a fixed value, as in the ``lost`` class. The bench prints the
+``lost_held`` case as a known blind spot of March C- and fails the run if the
+self-test flags that macro, so a change of the march or of the fault model
+shows up in the run.
 
 IR drop in self-test
 ~~~~~~~~~~~~~~~~~~~~

@@ -99,11 +99,6 @@ module = "reset_synchronizer"
 text = ["assign rst_n_out = test_mode ? rst_n_in : release_stage[1];"]
 reason = "test_mode is 1 only in scan test, where the reset pin drives the flops for ATPG; the interface gives the binner no function in that mode, so the bench keeps test_mode at 0 as in operation and self-test"
 
-[[coverage.exclude]]
-module = "march_engine"
-text = ["if (check_capture &&"]
-reason = "a read that differs from the written pattern needs a faulty memory, and the SRAM models have no faults"
-
 # Scan chains are stitched after global placement; the RTL ties scan_out low
 [[inserted]]
 hold = { scan_en = 0 }

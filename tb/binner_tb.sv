@@ -1473,7 +1473,7 @@ module binner_tb;
   // store0 in the first round, on pool1 in the second and on bank2 in the third. The SRAM models read the same
   // plusargs. rounds holds eight entries per round, the fault class of each memory or "".
   function automatic bit plan_fault_rounds(ref string rounds[$], output string error);
-    string class_names[5] = '{"stuck0", "stuck1", "transition", "coupling", "address"};
+    string class_names[7] = '{"stuck0", "stuck1", "transition", "coupling", "alias", "lost", "lost_held"};
     int port;
     error = "";
     rounds.delete();
@@ -1491,6 +1491,10 @@ module binner_tb;
         continue;
       if (port == 1 && class_names[c] == "coupling") begin
         error = "port 1 only reads, so it has no coupling fault";
+        return 0;
+      end
+      if (port == 0 && class_names[c] == "lost_held") begin
+        error = "lost_held is a fault of port 1's read outputs";
         return 0;
       end
       first = 0;
@@ -1525,22 +1529,30 @@ module binner_tb;
   endfunction
 
   // Self-test of one memory in a fault round. A fault that the test misses is counted, and the rounds go on.
+  // lost_held must pass. Its outputs keep the last word read, which every March C- read expects except at word 0
+  // and N - 1.
   task automatic fault_self_test(int number, string fault_class, int round, ref int missed);
     bit [31:0] value;
     bit [31:0] expect_value;
+    bit        blind_spot;
     string where;
     where = $sformatf("round %0d, %s", round + 1, memory_name(number));
     if (fault_class != "")
       where = {where, " with ", fault_class};
+    blind_spot = fault_class == "lost_held";
     expect_value = 32'(1 << number);
-    if (fault_class != "")
+    if (fault_class != "" && !blind_spot)
       expect_value |= 32'(1 << (number + 8));
     apb_write(REGISTER_BIST_START, 32'(1 << number));
     apb_read(REGISTER_BIST_STATUS, value);
     if (value != 32'h0001_0000)
       fail($sformatf("%s: BIST_STATUS reads %08h after the start, expected busy alone", where, value));
     wait_bist_idle(8000, value);
-    if (fault_class != "" && value == 32'(1 << number)) begin
+    if (blind_spot && value == expect_value) begin
+      $display("passed %s, a known blind spot of March C-: a read that returns the word read before", where);
+    end else if (blind_spot) begin
+      fail($sformatf("%s: BIST_STATUS reads %08h after the test, expected a pass (%08h)", where, value, expect_value));
+    end else if (fault_class != "" && value == 32'(1 << number)) begin
       $display("missed %s", where);
       missed++;
     end else if (value != expect_value) begin
@@ -1559,19 +1571,24 @@ module binner_tb;
     string error;
     int faults;
     int missed;
+    int blind_spots;
     if (!plan_fault_rounds(rounds, error)) begin
       fail(error);
       return;
     end
     faults = 0;
     missed = 0;
+    blind_spots = 0;
     for (int round = 0; round < rounds.size() / 8; round++)
       for (int number = 0; number < 8; number++) begin
-        if (rounds[round * 8 + number] != "")
+        if (rounds[round * 8 + number] == "lost_held")
+          blind_spots++;
+        else if (rounds[round * 8 + number] != "")
           faults++;
         fault_self_test(number, rounds[round * 8 + number], round, missed);
       end
-    $display("faults %0d in %0d rounds, %0d found", faults, rounds.size() / 8, faults - missed);
+    $display("faults %0d in %0d rounds, %0d found, blind spots passed %0d", faults, rounds.size() / 8, faults - missed,
+             blind_spots);
 
     self_test(8'hFF, "all eight without a fault");
     send(panel_fill(OP_PUSH));

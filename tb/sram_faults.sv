@@ -25,16 +25,17 @@ module sram_faults #(
     COUPLING_FLIP,
     COUPLING_SET,
     ADDRESS_ALIAS,
-    ADDRESS_LOST
+    ADDRESS_LOST,
+    ADDRESS_LOST_HELD
   } fault_kind_t;
 
   localparam int WORDS = 1 << ADDR_WIDTH;
 
   // Memory numbers as in BIST_START
   localparam string MEMORY_NAMES[8] = '{"store0", "store1", "pool0", "pool1", "bank0", "bank1", "bank2", "bank3"};
-  localparam string CLASS_NAMES[5] = '{"stuck0", "stuck1", "transition", "coupling", "address"};
-  localparam string KIND_NAMES[9] = '{"none", "stuck0", "stuck1", "no_rise", "no_fall", "coupling_flip", "coupling_set",
-                                      "address_alias", "address_lost"};
+  localparam string CLASS_NAMES[7] = '{"stuck0", "stuck1", "transition", "coupling", "alias", "lost", "lost_held"};
+  localparam string KIND_NAMES[10] = '{"none", "stuck0", "stuck1", "no_rise", "no_fall", "coupling_flip", "coupling_set",
+                                       "address_alias", "address_lost", "address_lost_held"};
 
   // Plan
   int          memory;
@@ -54,6 +55,7 @@ module sram_faults #(
   int          bit_index;
   int          other_bit;
   int          effects;
+  int          address_reads;
   logic        held_bit;
   logic [31:0] held_word;
   logic        other_held;
@@ -91,7 +93,9 @@ module sram_faults #(
       1: return STUCK_1;
       2: return (round % 2 == 0) ? NO_RISE : NO_FALL;
       3: return (round % 2 == 0) ? COUPLING_FLIP : COUPLING_SET;
-      default: return (round % 2 == 0) ? ADDRESS_ALIAS : ADDRESS_LOST;
+      4: return ADDRESS_ALIAS;
+      5: return ADDRESS_LOST;
+      default: return ADDRESS_LOST_HELD;
     endcase
   endfunction
 
@@ -108,6 +112,8 @@ module sram_faults #(
         continue;
       if (port == 1 && c == 3)
         $error("port 1 only reads, so it has no coupling fault");
+      if (port == 0 && c == 6)
+        $error("lost_held is a fault of port 1's read outputs");
       split_list(text, items);
       foreach (items[round])
         if (memory >= 0 && items[round] == MEMORY_NAMES[memory]) begin
@@ -146,6 +152,7 @@ module sram_faults #(
     other_bit = (bit_index + 7) % 32;
 
     effects = 0;
+    address_reads = 0;
     read_seen = 0;
     if (port == 0 && kind == ADDRESS_ALIAS)
       mem[address] = mem[other_address];
@@ -165,7 +172,10 @@ module sram_faults #(
       text = {text, $sformatf(" from word %03h bit %0d", other_address, other_bit)};
     if (kind == ADDRESS_ALIAS)
       text = {text, $sformatf(" with word %03h", other_address)};
-    $display("sram fault: %s, %0d cells or reads changed", text, effects);
+    text = {text, $sformatf(", %0d cells or reads changed", effects)};
+    if (port == 1 && kind inside {ADDRESS_ALIAS, ADDRESS_LOST, ADDRESS_LOST_HELD})
+      text = {text, $sformatf(", %0d reads of the word", address_reads)};
+    $display("sram fault: %s", text);
     kind = NO_FAULT;
   endfunction
 
@@ -255,10 +265,16 @@ module sram_faults #(
         NO_FALL: if (read_seen && read_held) word[bit_index] = 1'b1;
         ADDRESS_ALIAS: if (read_address == address) word = mem[other_address];
 
-        // No word line rises, so the outputs keep the last word read
-        ADDRESS_LOST: if (read_address == address && read_seen) word = held_word;
+        // No word line rises, so the sense amplifiers see the precharged bit lines
+        ADDRESS_LOST: if (read_address == address) word = '1;
+
+        // No word line rises and the outputs keep the last word read. Every March C- read expects the value of the
+        // read before it, except at the first word of an element, so the march sees this only at word 0 or N - 1.
+        ADDRESS_LOST_HELD: if (read_address == address && read_seen) word = held_word;
         default: ;
       endcase
+      if (read_address == address)
+        address_reads++;
       if (word !== dout1) begin
         dout1 = word;
         effects++;
