@@ -673,6 +673,102 @@ such path for its wires, buffers and collar muxes, and the lane 4.8 ns, less
 the uncertainty, for the path between its pin and its register. In the lane's
 constraints this is an input and output delay of 7.2 ns.
 
+The routed top then gives each lane port the time that its own side needs.
+``scripts/port_budgets.sh`` reads the routed top with the lane's views and
+the routed lane, and for every lane port of the four instances takes the
+top's latest and earliest arrival at an input pin, and the latest and
+earliest arrival that the top's capture registers accept at an output pin.
+Both are counted from the lane's mean register clock arrival, as the lane's
+constraints count them, and the worst lane and bit bound each port. The
+specification's shares (7.2 ns for the top's side, 0 ns for the earliest
+edge) stay as the loosest values, so a budget can only tighten the lane. The
+script writes the generated budget file that the lane's constraints read.
+
+.. list-table:: Lane port budgets from the routed top (run ``binner_route_1``), func and bist
+   :header-rows: 1
+   :widths: 30 12 16 16 26
+
+   * - port
+     - direction
+     - max (ns)
+     - min (ns)
+     - top's figure (max, min)
+   * - ``cmd_ready``
+     - output
+     - 9.11
+     - 0.00
+     - 9.11, 0.77
+   * - ``cmd_valid``, ``cmd_data``
+     - input
+     - 7.20
+     - 0.00
+     - 4.17, 0.13
+   * - ``state_read``
+     - output
+     - 7.20
+     - -0.03
+     - 1.60, -0.03
+   * - ``state_read_addr``, ``state_write``, ``state_write_addr``, ``state_write_data``
+     - output
+     - 7.20
+     - 0.00
+     - 1.50, 0.01
+   * - ``state_read_data``
+     - input
+     - 7.20
+     - 0.00
+     - 1.72, 0.12
+   * - ``link_valid``
+     - output
+     - 7.20
+     - 0.00
+     - 4.74, 0.09
+   * - ``link_addr``
+     - output
+     - 7.20
+     - -0.10
+     - 1.30, -0.10
+   * - ``link_data``
+     - output
+     - 7.20
+     - -0.12
+     - 1.34, -0.12
+   * - ``link_grant_valid``, ``link_grant_addr``, ``link_exhausted``, ``link_done``
+     - input
+     - 7.20
+     - 0.00
+     - 2.86, 0.17
+   * - ``record_valid``
+     - output
+     - 7.20
+     - 0.00
+     - 5.54, 0.00
+   * - ``record_data``
+     - output
+     - 7.20
+     - -0.09
+     - 3.52, -0.09
+   * - ``record_almost_full``
+     - input
+     - 7.20
+     - 0.00
+     - 1.80, 0.25
+   * - ``status_*``
+     - output
+     - 7.20
+     - 0.00
+     - 4.59, 0.00
+
+Two kinds of port tighten. ``cmd_ready`` goes through the broadcast's AND of
+the four lanes' ready flags and the store's read enable, and the top needs
+9.11 ns of the period for it, so the lane must drive it within 2.53 ns of
+its clock. The link, record and state outputs that feed a register right at
+the lane's edge see the top's capture clock up to 0.12 ns after the lane's
+mean, so the lane holds them that much longer at the fast corner. Shift
+takes the same figures at 40 ns, because they are counted from the clock
+edge on both sides. The budget file is generated again whenever the top is
+routed anew.
+
 .. list-table:: Paths of the bank read-modify-write
    :header-rows: 1
    :widths: 22 26 26 26
