@@ -33,3 +33,5 @@ binner_place_5,2026-12-23,binner,place (lanes 715.3 x 522.24; 8 top chains of 78
 binner_cts_2,2026-12-23,binner,cts (flow figures after repair),0.266,0.000,0.065,,,,
 binner_route_1,2026-12-23,binner,final (GDS with four lanes; placed and routed on the lane's clock-tree-stage views),,,,0,0 router violations,,
 signoff_binner_1,2026-12-23,binner,signoff run (FAIL: structure crossings electrical macros clocks lvs; DRC clean),0.125,,0.058,0,0,371560,
+lane_route_3,2026-12-23,lane,final (top's port budgets; clock gates on own delay cells; views without the clock driver),0.278,0.000,0.044,0,0,189056,23150
+signoff_lane_3,2026-12-23,lane,signoff run OPEN (mutants 24/30); skew 265 ps ss / 87 ps ff,0.278,,0.044,0,0,189056,
