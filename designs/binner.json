@@ -47,6 +47,7 @@
       "+test=random +seed=3",
       "+test=classify",
       "+test=directed",
+      "+test=timing",
       "+test=selftest",
       "+test=resets",
       "+test=reset_offsets",

@@ -36,6 +36,7 @@
       "+test=random +seed=3",
       "+test=classify",
       "+test=directed",
+      "+test=timing",
       "+test=selftest",
       "+test=resets",
       "+test=reset_offsets"

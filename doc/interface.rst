@@ -402,6 +402,91 @@ read can be taken in every cycle.
 rises, and while the self-test owns either pool. A read of a node that no record has
 named returns an undefined word.
 
+Timing
+------
+
+Every lane visits one tile of its own columns per cycle, and the four lanes
+take each primitive together, so the timing of the binner follows from the
+sweeps of its lanes. The rules below hold while ``bin_ready`` is high and are
+exact where no bound is given. For each primitive, edge 0 is the rising edge
+of ``clk`` at which its last beat moves on the hub stream, and ``e`` is its
+number of edges.
+
+.. list-table:: Sweep of one lane
+   :header-rows: 1
+   :widths: 50 50
+
+   * - primitive
+     - cycles
+   * - ``POP``, ``FRAME``
+     - 152
+   * - ``PUSH``
+     - 152, or at most 304 where tiles wait for nodes
+   * - ``FILL``
+     - the tiles of its box in the lane's columns, and 1 in a lane with none
+   * - ``PUSH`` with 7 or 8 edges, and such a ``FILL`` with tiles in the lane
+     - two sweeps of that length, the second starting at least e - 2 cycles
+       after the first
+
+A sweep visits the tiles row by row from the top row of the box, one tile per
+cycle, so a sweep that starts at edge s visits its tiles at edges s, s + 1 and
+so on. A primitive is loaded from the later of edge 0 and the edge at which
+the last lane started the last sweep of the primitive before it. Each lane
+then starts the primitive's sweep at the later of two edges:
+
+* the load time after that, which is 6 cycles for a primitive without edges,
+  10 + e cycles with 1 to 6 edges and 16 cycles with 7 or 8,
+* the end of the lane's previous sweep, its start plus its length.
+
+For example, a one-tile ``FILL`` sent right behind a ``POP`` starts its sweep
+at edge 6 + 152 of the ``POP`` and offers its record at edge 167, and a stream
+of ``POP`` primitives keeps the lanes busy without a gap.
+
+A ``FILL`` sends its marker beat 6 cycles after it is loaded, or 2 cycles after
+the ``FILL`` before it has ended, whichever is later. That ``FILL`` has ended
+with its last record beat, or 8 cycles after the sweep start of a lane that
+has no tile of its box. The record of a tile visited at edge v is offered at
+edge v + 9, or in the cycle after the marker or the lane's record before it if
+that is later. On an idle binner this gives the figures below, for a ``FILL``
+whose box tiles all give records and whose lanes hold at most ``n`` of them.
+
+.. list-table:: A ``FILL`` on an idle binner (edges from its last beat)
+   :header-rows: 1
+   :widths: 16 20 32 32
+
+   * - edges
+     - marker beat
+     - first record beat
+     - last record beat
+   * - 0
+     - 6
+     - 15
+     - 14 + n
+   * - 1 to 6
+     - 6
+     - 19 + e
+     - 18 + e + n
+   * - 7, 8
+     - 6
+     - 25 + max(n, e - 2)
+     - 24 + max(n, e - 2) + n
+
+Three cases are slower than these rules. A tile that a sweep reads (every
+operation but ``FRAME``) is visited at least 5 cycles after the visit at which
+an earlier sweep wrote it (every operation but ``FILL``, and the first sweep of
+a ``FILL`` with 7 or 8 edges), so it can wait up to 4 cycles, and the tiles
+behind it wait with it. A ``PUSH`` tile that needs a node waits for one where
+both lanes of a pair link in the same cycles and at the start of the first
+``PUSH`` after a ``FRAME``, while the pools restart, within the bound of 304
+cycles for the sweep. A ``FILL`` right behind a ``PUSH`` that linked a tile of
+the lane in row 18 starts only once that node is written.
+
+``hub_ready`` stays high while the primitive store has room. The store holds
+512 beats of primitives that the lanes have not yet loaded, so once it is full
+the hub stream moves at the pace of the sweeps. For example, with the store
+full of ``POP`` primitives of nine beats each, one ``POP`` moves every 152
+cycles.
+
 APB registers
 -------------
 

@@ -1385,6 +1385,324 @@ module binner_tb;
     error_cases();
   endtask
 
+  // Timing: the cycle counts of the specification, on an idle binner and behind sweeps
+  typedef struct {
+    int id;
+    int lane;
+    int moved;
+  } record_move;
+
+  localparam int LONG_AGO = -100000;
+
+  bit timing_on = 0;
+  int timing_hub[$];
+  int timing_marker[int];
+  record_move timing_records[$];
+  int timing_fill = -1;
+
+  always @(posedge clk)
+    if (timing_on && rst_n) begin
+      if (hub_valid && hub_ready)
+        timing_hub.push_back(cycle + 1);
+      if (bin_valid && bin_ready) begin
+        if (bin_data[31:30] == 2'd1) begin
+          timing_fill = int'(bin_data[15:0]);
+          timing_marker[timing_fill] = cycle + 1;
+        end else begin
+          for (int i = 0; i < 4; i++)
+            if (bin_data[32 * i + 30 +: 2] == 2'd2)
+              timing_records.push_back('{timing_fill, int'(bin_data[32 * i +: 2]), cycle + 1});
+        end
+      end
+    end
+
+  function automatic int load_cycles(int edges);
+    if (edges == 0)
+      return 6;
+    return (edges <= 6) ? 10 + edges : 16;
+  endfunction
+
+  function automatic int lane_tiles(stream_primitive p, int lane);
+    int columns;
+    if (p.op != OP_FILL)
+      return 152;
+    if (p.y_min > p.last_row())
+      return 0;
+    columns = 0;
+    for (int tx = p.x_min; tx <= p.x_max; tx++)
+      if (tx % 4 == lane)
+        columns++;
+    return columns * (p.last_row() - p.y_min + 1);
+  endfunction
+
+  function automatic int later(int a, int b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // Sends the primitives to an idle binner and checks the hub beats and every marker and record of their fills
+  // against the sweep rules. Every box tile of a fill must give a record. With exact = 0 the records of the last
+  // primitive, a fill, may come up to extra cycles late.
+  task automatic timing_case(stream_primitive list[$], string name, bit exact = 1, int extra = 0);
+    int start[4];
+    int length[4];
+    int ready;
+    int beat_index;
+    int previous_end;
+    fence();
+    timing_hub.delete();
+    timing_marker.delete();
+    timing_records.delete();
+    timing_on = 1;
+    foreach (list[k])
+      send(list[k]);
+    wait_quiet();
+    cycles(40);
+    timing_on = 0;
+
+    for (int l = 0; l < 4; l++) begin
+      start[l] = LONG_AGO;
+      length[l] = 0;
+    end
+    ready = LONG_AGO;
+    beat_index = 0;
+    previous_end = LONG_AGO;
+    foreach (list[k]) begin
+      stream_primitive p;
+      int first_beat;
+      int last_beat;
+      int loaded;
+      int load;
+      int latest;
+      int sweep_start[4];
+      int tiles[4];
+      p = list[k];
+      if (beat_index + p.beats() > timing_hub.size()) begin
+        fail($sformatf("timing %s: %0d hub beats moved, %0d sent", name, timing_hub.size(), beat_index + p.beats()));
+        return;
+      end
+      first_beat = timing_hub[beat_index];
+      last_beat = timing_hub[beat_index + p.beats() - 1];
+      beat_index += p.beats();
+      if (last_beat - first_beat != p.beats() - 1)
+        fail($sformatf("timing %s: primitive %04h took %0d cycles for %0d beats on an idle stream", name, p.id,
+                       last_beat - first_beat + 1, p.beats()));
+
+      // Loaded once every lane has started the primitive before, then swept after the lane's previous sweep
+      loaded = later(last_beat, ready);
+      load = load_cycles(p.edges);
+      latest = LONG_AGO;
+      for (int l = 0; l < 4; l++) begin
+        int s;
+        tiles[l] = lane_tiles(p, l);
+        s = later(loaded + load, start[l] + length[l]);
+        length[l] = (tiles[l] == 0) ? 1 : tiles[l];
+        if (p.edges > 6 && (p.op == OP_PUSH || (p.op == OP_FILL && tiles[l] > 0)))
+          s = later(s + p.edges - 2, s + length[l]);
+        sweep_start[l] = s;
+        start[l] = s;
+        latest = later(latest, s);
+      end
+      ready = latest;
+
+      // Marker and records
+      if (p.op == OP_FILL) begin
+        int marker_edge;
+        int ended;
+        bit last_fill;
+        last_fill = k == list.size() - 1;
+        marker_edge = later(loaded + 6, previous_end + 2);
+        if (!timing_marker.exists(int'(p.id)))
+          fail($sformatf("timing %s: no marker of fill %04h", name, p.id));
+        else if (timing_marker[int'(p.id)] != marker_edge + 1)
+          fail($sformatf("timing %s: marker of fill %04h offered at edge %0d after its last beat, expected %0d", name, p.id,
+                         timing_marker[int'(p.id)] - 1 - last_beat, marker_edge - last_beat));
+        ended = LONG_AGO;
+        for (int l = 0; l < 4; l++) begin
+          int seen[$];
+          int due;
+          foreach (timing_records[i])
+            if (timing_records[i].id == int'(p.id) && timing_records[i].lane == l)
+              seen.push_back(timing_records[i].moved);
+          seen.sort();
+          if (seen.size() != tiles[l]) begin
+            fail($sformatf("timing %s: fill %04h has %0d records of lane %0d, the case needs all %0d box tiles", name, p.id,
+                           seen.size(), l, tiles[l]));
+            return;
+          end
+          due = marker_edge;
+          foreach (seen[j]) begin
+            int slack;
+            slack = (exact || !last_fill) ? 0 : extra;
+            due = later(sweep_start[l] + j + 9, due + 1);
+            if (seen[j] < due + 1 || seen[j] > due + 1 + slack)
+              fail($sformatf("timing %s: record %0d of lane %0d of fill %04h offered at edge %0d after its last beat, expected %0d to %0d",
+                             name, j, l, p.id, seen[j] - 1 - last_beat, due - last_beat, due + slack - last_beat));
+            due = seen[j] - 1;
+          end
+          ended = later(ended, (tiles[l] > 0) ? due : sweep_start[l] + 8);
+        end
+        previous_end = ended;
+      end
+    end
+    if (!failed)
+      $display("timing %s: %0d primitives as specified", name, list.size());
+  endtask
+
+  function automatic stream_primitive constant_fill(int edges, int x_min, int x_max, int y_min, int y_max);
+    stream_primitive p;
+    p = make(OP_FILL, x_min, x_max, y_min, y_max);
+    for (int k = 0; k < edges; k++)
+      p.add_edge(0, 0, k);
+    return p;
+  endfunction
+
+  function automatic stream_primitive constant_op(bit [1:0] op, int edges);
+    stream_primitive p;
+    p = make(op);
+    for (int k = 0; k < edges; k++)
+      p.add_edge(0, 0, 1);
+    return p;
+  endfunction
+
+  // A FILL on an idle binner with one and two sweeps: one tile, one column, a block and the panel
+  task automatic idle_fills();
+    int counts[6] = '{0, 1, 4, 6, 7, 8};
+    foreach (counts[i]) begin
+      stream_primitive list[$];
+      list = '{constant_fill(counts[i], 5, 5, 3, 3)};
+      timing_case(list, $sformatf("one tile, %0d edges", counts[i]));
+      list = '{constant_fill(counts[i], 8, 8, 0, 31)};
+      timing_case(list, $sformatf("one column, %0d edges", counts[i]));
+      list = '{constant_fill(counts[i], 2, 13, 2, 6)};
+      timing_case(list, $sformatf("block, %0d edges", counts[i]));
+    end
+    for (int e = 0; e <= 8; e += 8) begin
+      stream_primitive list[$];
+      list = '{constant_fill(e, 0, 31, 0, 18)};
+      timing_case(list, $sformatf("panel, %0d edges", e));
+    end
+  endtask
+
+  // One tile in every lane right behind a whole sweep
+  function automatic stream_primitive row_probe();
+    return make(OP_FILL, 0, 3, 0, 0);
+  endfunction
+
+  task automatic sweeps_ahead();
+    stream_primitive p;
+    stream_primitive list[$];
+
+    list = '{constant_op(OP_FRAME, 0), row_probe()};
+    timing_case(list, "FRAME");
+    list = '{constant_op(OP_FRAME, 8), row_probe()};
+    timing_case(list, "FRAME with 8 edges");
+
+    list = '{constant_op(OP_PUSH, 4), row_probe()};
+    timing_case(list, "PUSH of full tiles");
+    list = '{constant_op(OP_POP, 0), row_probe()};
+    timing_case(list, "POP");
+    list = '{constant_op(OP_PUSH, 7), constant_op(OP_POP, 5), row_probe()};
+    timing_case(list, "PUSH of two sweeps and POP");
+    send(constant_op(OP_PUSH, 0));
+    list = '{constant_op(OP_PUSH, 8), row_probe(), constant_op(OP_POP, 0), constant_op(OP_POP, 0), row_probe()};
+    timing_case(list, "PUSH of two sweeps, FILL, POP and POP");
+
+    // Lane 0 alone links, two tiles in each of rows 0 to 14
+    p = make(OP_PUSH);
+    p.add_edge(1, 0, -16);
+    p.add_edge(-1, 0, 144);
+    p.add_edge(0, -1, 479);
+    list = '{p, row_probe(), constant_op(OP_POP, 0)};
+    timing_case(list, "PUSH linking in one lane of each pair");
+  endtask
+
+  // Short fills back to back, so that loading and the marker set the pace
+  task automatic short_fills();
+    stream_primitive list[$];
+    list = '{constant_fill(0, 0, 0, 0, 0), constant_fill(0, 1, 1, 4, 4), constant_fill(2, 4, 4, 9, 9),
+             constant_fill(0, 2, 5, 0, 0), constant_fill(7, 3, 3, 2, 2), constant_fill(0, 6, 6, 6, 6),
+             constant_fill(8, 12, 12, 10, 12), constant_fill(1, 0, 31, 18, 18), constant_fill(0, 9, 9, 9, 9)};
+    timing_case(list, "short fills");
+  endtask
+
+  // Bounds: a read of a tile that the sweep before wrote in its last cycles, and a PUSH whose pairs link together
+  task automatic bounded_sweeps();
+    stream_primitive p;
+    stream_primitive list[$];
+    send(constant_op(OP_PUSH, 0));
+    list = '{constant_op(OP_POP, 0), make(OP_FILL, 28, 31, 18, 18)};
+    timing_case(list, "POP and a FILL of its last tiles", 0, 4);
+
+    p = make(OP_PUSH);
+    p.add_edge(1, 0, -16);
+    p.add_edge(-1, 0, 40);
+    p.add_edge(0, -1, 543);
+    list = '{p, make(OP_FILL, 0, 1, 0, 0)};
+    timing_case(list, "PUSH linking in both lanes of pair 0", 0, 152);
+    send(constant_op(OP_POP, 0));
+    send(constant_op(OP_POP, 0));
+  endtask
+
+  // With the store full of nine-beat POPs, one POP moves for every sweep
+  task automatic full_store();
+    int headers[$];
+    fence();
+    timing_hub.delete();
+    timing_on = 1;
+    for (int i = 0; i < 72; i++)
+      send(constant_op(OP_POP, 8));
+    wait_quiet();
+    timing_on = 0;
+    for (int i = 0; i < timing_hub.size(); i += 9)
+      headers.push_back(timing_hub[i]);
+    for (int i = headers.size() - 6; i < headers.size(); i++)
+      if (headers[i] - headers[i - 1] != 152)
+        fail($sformatf("full store: POP %0d moved %0d cycles after the one before, expected 152", i, headers[i] - headers[i - 1]));
+    $display("timing full store: POPs %0d to %0d moved 152 cycles apart", headers.size() - 6, headers.size() - 1);
+    check_error("full store");
+    clear_error(5'h1f, "full store");
+  endtask
+
+  // Read after write across the two passes of a one-tile fill, where the first pass waits behind fill tiles that
+  // the full record FIFO of lane 0 holds and the second pass reaches the interlock right behind it. The second
+  // pass must read the class that the first pass wrote, not the empty class that the PUSH left. Where the FIFO
+  // stops is not specified, so the fill ahead ends at every tile count around the threshold.
+  task automatic split_fill_behind_full_fifo();
+    for (int tiles = 16; tiles <= 32; tiles++) begin
+      stream_primitive p;
+      send_op(OP_POP);
+      send(panel_fill(OP_PUSH));
+      fence();
+      bin_ready_percent = 0;
+      send(make(OP_FILL, 0, 31, 0, tiles / 8 - 1));
+      if (tiles % 8 != 0)
+        send(make(OP_FILL, 0, 4 * (tiles % 8 - 1), 12, 12));
+      p = make(OP_FILL, 0, 0, 9, 9);
+      p.add_rectangle(0, 31, 288, 319);
+      p.add_rectangle(0, 31, 288, 319);
+      send(p);
+      send(make(OP_FILL, 1, 0, 0, 18));
+      cycles(200);
+      bin_ready_percent = 100;
+      wait_quiet();
+    end
+  endtask
+
+  task automatic run_timing();
+    bin_ready_percent = 100;
+    hub_gap_percent = 0;
+    pool_noise_percent = 0;
+    idle_fills();
+    sweeps_ahead();
+    short_fills();
+    bounded_sweeps();
+    full_store();
+    send(panel_fill(OP_PUSH));
+    split_fill_behind_full_fifo();
+    send_op(OP_POP);
+    check_error("timing");
+  endtask
+
   // Self-test while the hub streams, in the middle of a primitive, and on every memory
   task automatic stream_fills(int count);
     for (int i = 0; i < count; i++) begin
@@ -1895,6 +2213,7 @@ module binner_tb;
       "workload": run_workload();
       "random": run_random();
       "directed": run_directed();
+      "timing": run_timing();
       "classify": run_classify();
       "selftest": run_selftest();
       "selftest_fault": run_selftest_fault();

@@ -34,9 +34,9 @@ the macros' typical Liberty view with a 10% derate and is an estimate.
 | port register skew | within 0.5 ns of the mean | within on the top (0.558 ns before) | signoff_binner_2 |
 | IR drop in BIST (6 mW per SRAM) | 2% top, 1% lane | top 0.92% (VSS), lane 0.025% on the previous routed levels | `scripts/ir_drop.tcl` on binner_route_1 |
 | flat timing, both levels, 3 modes, ss and ff | no violation | hold at ff +0.038 ns (was -0.105); hold in shift -0.011 ns, setup -0.470 ns (miss); not judged, 1,195 nets without parasitics in the flow netlist | `scripts/flat_timing.tcl` on binner_route_2 |
-| bench and coverage | every run passes, 90% of lines and branches | 11 runs pass, among them two fault-injection runs; 100% of lines and branches at both levels with no exclusion on the march compare | signoff_lane_3, signoff_binner_2 |
+| bench and coverage | every run passes, 90% of lines and branches | 12 runs pass, among them two fault-injection runs and a cycle-timing run; 100% of lines and branches at both levels with no exclusion on the march compare | signoff_lane_3, signoff_binner_2 |
 | self-test | March C- finds every fault that it can | 18 of 18 faults on port 0 and 15 of 15 on port 1 found, each on its own macro; a read-port address that holds the last word read is a known blind spot of March C- and is run as such | bench runs `test=selftest_fault` |
-| mutants | 26 of 30 and 14 of 20 | top pass; lane 24 of 30 (open) and 17 of 20 | signoff_binner_2, signoff_lane_3 |
+| mutants | 26 of 30 and 14 of 20 | top 27 of 30 and 17 of 20; lane 25 of 30 (open) and 17 of 20, with the bench's cycle-timing run | bench runs of the cycle-timing checks (build h_mut runs), signoff_binner_2 |
 | four-state reset | no control output unknown | pass | `tests/reset_xcheck/run.sh` |
 | power in the workload | (no limit) | lane 17.5 mW | signoff_lane_3 |
 | sign-off | SIGNOFF PASS at every level | lane OPEN (mutants only); top FAIL on slack, OPEN on electrical and clocks; the rows of the classes it closed are now out of the pending list | signoff_lane_3, signoff_binner_2 |
@@ -67,7 +67,7 @@ Open, each with its figure and cause in `signoff/pending`:
 - Skew: 265 ps inside the lane after the clock-gate drive (two attempts), 872
   ps over the top's sinks (three attempts, runs/binner_clock_trials.rst);
   the planned trunk is not built.
-- Lane mutants 24 of 30 (bar 26).
+- Lane mutants 25 of 30 (bar 26); the one survivor that an output can show is a stall where the interface gives only a bound.
 - The project's own checks were not run on the new top.
 
 The design is not signed off.
