@@ -36,4 +36,4 @@ signoff_binner_1,2026-12-23,binner,signoff run (FAIL: structure crossings electr
 lane_route_3,2026-12-23,lane,final (top's port budgets; clock gates on own delay cells; views without the clock driver),0.278,0.000,0.044,0,0,189056,23150
 signoff_lane_3,2026-12-23,lane,signoff run OPEN (mutants 24/30); skew 265 ps ss / 87 ps ff,0.278,,0.044,0,0,189056,
 binner_route_2,2026-12-23,binner,final (on lane_route_3's final views; march through port 1; slew margin 50%),,,,0,0 router violations,,
-signoff_binner_2,2026-12-23,binner,signoff run (FAIL: slack; OPEN: electrical 1 pin and clocks 1 pin; structure crossings macros lvs pass),-0.649,-2.056,removal -0.016 in shift,0,,,
+signoff_binner_2,2026-12-23,binner,signoff run (FAIL: slack; OPEN: electrical 1 pin and clocks 1 pin; structure crossings macros lvs drc pass),-0.649,-2.056,removal -0.016 in shift,0,0,369210,26426 synthesized

@@ -1,19 +1,19 @@
 name,figure,value
 binner,bench_cycles,4754
 binner,bench_tiles_per_kcycle,3965
-binner,cell_area_um2,371563
+binner,cell_area_um2,369209
 binner,core_area_um2,6.32302e+06
 binner,die_area_um2,6.48e+06
 binner,excepted_endpoints,236
 binner,exceptions,10
-binner,hold_slack_ns,0.057819
+binner,hold_slack_ns,-0.024058
 binner,max_delays_ns,12
 binner,period_ns,12
-binner,power_mw,189.1
-binner,setup_slack_ns,0.125178
-binner,synth_cells,27271
-binner,timed_endpoints,65711
-binner,wire_length_um,2.4051e+06
+binner,power_mw,191.992
+binner,setup_slack_ns,-0.648862
+binner,synth_cells,26426
+binner,timed_endpoints,62831
+binner,wire_length_um,2.34013e+06
 lane,bench_cycles,4754
 lane,bench_tiles_per_kcycle,3965
 lane,cell_area_um2,189056

@@ -40,6 +40,16 @@ violation left. ``signoff_binner_2`` ran the whole sign-off on it with
    * - bench, coverage, gatesim, mutants
      - pass (9 runs)
      - pass (11 runs, with the fault runs)
+   * - drc
+     - pass
+     - pass (44 minutes)
+
+The run ended ``SIGNOFF FAIL binner``: slack failed, electrical and clocks
+stayed open on their listed rows, and crossings, macros and LVS failed only
+because their pending rows had nothing left under them; those rows are now
+removed. Top cells after synthesis 26,426, cell area 369,210 um2, power
+192.0 mW in the workload with four lanes (an estimate, since the SRAMs count
+only their stated 4 mW).
 
 Setup
 -----

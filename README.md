@@ -26,9 +26,9 @@ the macros' typical Liberty view with a 10% derate and is an estimate.
 | hold at ss and ff | slack at least 0 | lane +0.044 ns; top met in every mode and corner but removal in shift, -0.016 ns on `rst_n` (miss) | signoff_lane_3, signoff_binner_2 |
 | throughput | at least 3,600 tiles per 1,000 cycles | 3,965 | bench run `test=workload` |
 | lane size | 16,000 cells (ceiling 32,000) | 21,405 after synthesis, six edge evaluators | lane_synth_2 |
-| top size | 15,000 cells (ceiling 30,000) | 27,283 of its own after synthesis before the march change | binner_synth_3 |
+| top size | 15,000 cells (ceiling 30,000) | 26,426 of its own after synthesis | signoff_binner_2 |
 | outline (locked goals) | lane at most 373,600 um2, top at most 6,480,000 um2 | lane 715.3 x 522.24 um (373,558 um2, 53.5% routed); top 3,600 x 1,800 um, channels 39.56 um | signoff_lane_3, binner_route_2 |
-| routing | no overflow, no DRC marker | lane: DRC clean; top: no global-route overflow, 0 router violations | signoff_lane_3, binner_route_2 |
+| routing | no overflow, no DRC marker | lane and top DRC clean; top: no global-route overflow, 0 router violations | signoff_lane_3, signoff_binner_2 |
 | scan | at most 32 chains, shortest at least 90% of longest | 24 chains; top chains 751 to 752 registers; shift through every chain passed on the previous routed levels | `scripts/check_scan.tcl`, `tests/scan_shift/run.sh` on binner_route_1 |
 | skew | 150 ps in a lane, 300 ps flat | lane 265 ps at ss (miss), 87 at ff; top 872 ps at ss on binner_route_1 (miss); flat 1,305 ps at ss on binner_route_1 (miss) | `scripts/clock_skew.tcl` on signoff_lane_3 and signoff_binner_1 |
 | port register skew | within 0.5 ns of the mean | within on the top (0.558 ns before) | signoff_binner_2 |
@@ -38,8 +38,8 @@ the macros' typical Liberty view with a 10% derate and is an estimate.
 | self-test | March C- finds every fault that it can | 18 of 18 faults on port 0 and 15 of 15 on port 1 found, each on its own macro; a read-port address that holds the last word read is a known blind spot of March C- and is run as such | bench runs `test=selftest_fault` |
 | mutants | 26 of 30 and 14 of 20 | top 27 of 30 and 17 of 20; lane 25 of 30 (open) and 17 of 20, with the bench's cycle-timing run | bench runs of the cycle-timing checks (build h_mut runs), signoff_binner_2 |
 | four-state reset | no control output unknown | pass | `tests/reset_xcheck/run.sh` |
-| power in the workload | (no limit) | lane 17.5 mW | signoff_lane_3 |
-| sign-off | SIGNOFF PASS at every level | lane OPEN (mutants only); top FAIL on slack, OPEN on electrical and clocks; the rows of the classes it closed are now out of the pending list | signoff_lane_3, signoff_binner_2 |
+| power in the workload | (no limit) | lane 17.5 mW; top 192.0 mW with four lanes and 4 mW per SRAM (estimate) | signoff_lane_3, signoff_binner_2 |
+| sign-off | SIGNOFF PASS at every level | lane OPEN (mutants only); top FAIL on slack, OPEN on electrical and clocks, DRC clean; it also failed on the pending rows of the classes it closed (crossings, macros, LVS), which are now out of the list | signoff_lane_3, signoff_binner_2 |
 
 ## What is closed and what is open
 
