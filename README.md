@@ -14,8 +14,8 @@ over APB, and scan. It is implemented in sky130hd with OpenROAD-flow-scripts.
 
 ## Targets and results
 
-Figures come from the runs named: the layouts of both levels were built from
-commit `4ade895`, the bench figures from `3ee02d4`; all are recorded under `runs/`
+Figures come from the runs named: the lane was built from commit `ffe1c8f`,
+the top from `4ade895`, the bench figures from `3ee02d4`; all are recorded under `runs/`
 (`runs/runs.csv`, `runs/signoff.csv` and one record for each run that decided
 something). Timing is at ss_100C_1v60 (setup) and ss and ff_n40C_1v95 (hold)
 with 5% OCV and the specification's uncertainty. Every SRAM figure rests on
