@@ -40,6 +40,10 @@ export IO_PLACER_V = met2
 
 export PLACE_DENSITY = 0.45
 
+# After global placement pool0's capture registers move to the north strip
+# between its port 1 and the pool port pins, and the scan chains are stitched
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/binner_place.tcl
+
 # Repair keeps half of the slew and capacitance limits in hand at the top: the
 # antenna diodes and detours added after global routing took 251 pins of the
 # first routed top past the 1.5 ns slew limit (worst 2.02 ns, an SRAM address
