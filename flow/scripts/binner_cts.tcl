@@ -28,8 +28,54 @@ if {![info exists ::sram_clock_pins]} {
   return
 }
 
-# Leaf nets: clock nets whose driver is a clock buffer and that reach registers
 set block [ord::get_db_block]
+
+# A register that the tree builder left on a branch net, beside the clock
+# buffers of the level below, sees that whole net's wire: in binner_route_2
+# u_march_store0/address[5] hung on a 600 um branch and its clock pin slewed
+# 209 ps at tt against 150 ps. Each such pin moves to the leaf net of the
+# nearest buffer on its branch.
+proc branch_sink_move {block} {
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} continue
+    set buffers {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match *clkbuf* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $buffers] < 2} continue
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      set best ""
+      foreach buffer $buffers {
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $buffer
+          set best_distance $distance
+        }
+      }
+      set leaf [[$best findITerm X] getNet]
+      $iterm disconnect
+      $iterm connect $leaf
+      puts [format "%s moved from branch %s to %s" [[$iterm getInst] getName] [$net getName] [$leaf getName]]
+      incr moved
+    }
+  }
+  puts "Register clock pins moved off branch nets: $moved"
+}
+branch_sink_move $block
+
+# Leaf nets: clock nets whose driver is a clock buffer and that reach registers
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
