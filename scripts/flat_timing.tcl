@@ -97,7 +97,8 @@ switch [setting FLAT_ROLE driver] {
       read_spef -path $lane $::env(FLAT_LANE_SPEF)
     }
 
-    # A driver without parasitics counts only when it drives a net
+    # A driver without parasitics counts only when its net has a load: the
+    # SRAMs' port 0 read data, which nothing reads, leaves 256 such nets
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
     set text [sta::redirect_string_end]
@@ -106,7 +107,14 @@ switch [setting FLAT_ROLE driver] {
     foreach line [split $text "\n"] {
       if {![regexp {^ (\S+)$} $line -> name]} continue
       set pin [sta::find_pin $name]
-      if {$pin ne "NULL" && [$pin net] eq "NULL"} {
+      set loads 0
+      if {$pin ne "NULL" && [$pin net] ne "NULL"} {
+        foreach other [get_pins -quiet -of_objects [$pin net]] {
+          if {$other ne $pin && [get_property $other direction] in {input inout}} { incr loads }
+        }
+        incr loads [llength [get_ports -quiet -of_objects [$pin net]]]
+      }
+      if {$loads == 0} {
         incr unconnected
       } else {
         incr unannotated
