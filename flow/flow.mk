@@ -22,7 +22,8 @@ synth_inputs = sha256sum $(rtl_$(1)) sdc/$(1)/func.sdc $(views_$(1)); \
 stage_inputs = sha256sum flow/common.mk flow/$(1)/config.mk sdc/$(1)/*.sdc $(addprefix flow/scripts/,$(2))
 scripts_floorplan_lane := scan_replace.tcl edge_pins.tcl lane_pins.tcl lane_pdn.tcl
 scripts_floorplan_binner := scan_replace.tcl edge_pins.tcl binner_pins.tcl binner_pdn.tcl binner_macros.tcl binner_tapcell.tcl
-scripts_place := scan_stitch.tcl tie_padding.tcl post_detail_place.tcl
+scripts_place_lane := scan_stitch.tcl tie_padding.tcl post_detail_place.tcl
+scripts_place_binner := $(scripts_place_lane) binner_place.tcl
 scripts_cts_lane := tie_padding.tcl post_cts.tcl lane_cts.tcl lane_gate_drive.tcl
 scripts_cts_binner := tie_padding.tcl post_cts.tcl binner_cts.tcl
 scripts_route_lane := tie_padding.tcl pre_global_route.tcl post_global_route.tcl
@@ -55,7 +56,7 @@ endef
 $(eval $(call stage_rule,lane,synth,,,$(call synth_inputs,lane)))
 $(eval $(call stage_rule,binner,synth,,sram-views lane-views,$(call synth_inputs,binner)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),floorplan,synth,,$(call stage_inputs,$(level),$(scripts_floorplan_$(level))))))
-$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),place,floorplan,,$(call stage_inputs,$(level),$(scripts_place)))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),place,floorplan,,$(call stage_inputs,$(level),$(scripts_place_$(level))))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),cts,place,,$(call stage_inputs,$(level),$(scripts_cts_$(level))))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),route,cts,,$(call stage_inputs,$(level),$(scripts_route_$(level))))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),final,route,,$(call stage_inputs,$(level),$(scripts_final)))))
@@ -87,6 +88,12 @@ $(addsuffix -place-report,$(LEVELS)): %-place-report: %-place
 	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/scripts/place_report.tcl RUN_LOG_NAME_STEM=place_report \
 	  REPORT_IMAGE=$(BUILD)/$*/place.svg run
 	convert $(BUILD)/$*/place.svg -strip -colors 32 runs/$*_place.png
+# Clock tree picture of the built tree
+.PHONY: $(addsuffix -clock-picture,$(LEVELS))
+$(addsuffix -clock-picture,$(LEVELS)): %-clock-picture: %-cts
+	CLOCK_DB=$(call results,$*)/4_cts.odb CLOCK_SVG=$(BUILD)/$*/clock.svg CLOCK_WIDTH=700 \
+	  openroad -exit -no_splash -no_init flow/scripts/clock_picture.tcl
+	convert $(BUILD)/$*/clock.svg -strip +dither -colors 24 PNG8:runs/$*_clock.png
 $(addsuffix -check,$(LEVELS)): %-check: %-place
 	CHECK_LEVEL=$* CHECK_DB=$(call results,$*)/3_place.odb openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
 
@@ -98,23 +105,38 @@ lane-early: lane-place
 binner-early: binner-synth
 	signoff run signoff/binner.toml --early $(call results,binner)/1_2_yosys.v --out build/signoff_binner_early
 
-# Hold and slew ECO on the routed top, driven by flat timing of the routed
-# levels: the top's ECO variant takes the base variant's final database
+# Hold, slew and setup ECO on the routed top, driven by flat timing of the
+# routed levels: the top's ECO variant starts from the base variant's final
+# database. Keyed like the stages, on the routed top and lane and the scripts.
 ECO_FLAT := $(BUILD)/flat_eco
 eco_results := $(BUILD)/binner/results/sky130hd/binner/eco
 orfs_eco = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/binner/config.mk WORK_HOME=$(BUILD)/binner FLOW_VARIANT=eco
+eco_inputs = sha256sum flow/common.mk flow/binner/config.mk sdc/binner/*.sdc flow/scripts/eco.tcl scripts/flat_timing.tcl scripts/worst_paths.tcl
 .PHONY: binner-eco
 binner-eco: binner-final
-	rm -rf $(eco_results) $(BUILD)/binner/objects/sky130hd/binner/eco
-	mkdir -p $(eco_results)
-	cp -r $(BUILD)/binner/objects/sky130hd/binner/base $(BUILD)/binner/objects/sky130hd/binner/eco
-	cp $(call results,binner)/6_final.odb $(eco_results)/eco_input.odb
-	cp $(call results,binner)/6_final.sdc $(eco_results)/eco_input.sdc
-	cp $(call results,binner)/6_final.spef $(eco_results)/eco_input.spef
-	FLAT_SOURCE=final FLAT_WORK=$(ECO_FLAT) sta -no_init -no_splash -exit scripts/flat_timing.tcl || true
-	ls $(ECO_FLAT)/*.hold_endpoints >/dev/null
-	cat $(ECO_FLAT)/*.hold_endpoints > $(eco_results)/hold_endpoints
-	$(orfs_eco) ECO_ENDPOINTS=$(eco_results)/hold_endpoints RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
-	  RUN_LOG_NAME_STEM=eco run
-	$(orfs_eco) do-finish do-gds
+	@key=$$( { cat $(BUILD)/binner/keys/final $(BUILD)/lane/keys/final; $(eco_inputs); } | sha256sum | cut -c1-16 ); \
+	if [ "$$(cat $(BUILD)/binner/keys/eco 2>/dev/null)" = "$$key" ]; then \
+	  echo "binner-eco: up to date"; \
+	else \
+	  rm -f $(BUILD)/binner/keys/eco && \
+	  rm -rf $(eco_results) $(BUILD)/binner/objects/sky130hd/binner/eco $(BUILD)/binner/logs/sky130hd/binner/eco \
+	    $(BUILD)/binner/reports/sky130hd/binner/eco $(ECO_FLAT) && \
+	  mkdir -p $(eco_results) && \
+	  cp -r $(BUILD)/binner/objects/sky130hd/binner/base $(BUILD)/binner/objects/sky130hd/binner/eco && \
+	  for ext in odb sdc spef; do cp $(call results,binner)/6_final.$$ext $(eco_results)/eco_input.$$ext || exit 1; done && \
+	  { FLAT_SOURCE=final FLAT_WORK=$(ECO_FLAT) sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(eco_results)/flat_timing.log 2>&1; \
+	    test $$(ls $(ECO_FLAT)/*.hold_endpoints | wc -l) -eq 6; } && \
+	  for mode in func shift bist; do for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	    WP_LEVEL=binner WP_MODE=$$mode WP_CORNER=$$corner WP_NETLIST=$(call results,binner)/6_final.v \
+	      WP_SPEF=$(call results,binner)/6_final.spef WP_ENDPOINTS=$(eco_results)/own_$${mode}_$$corner.endpoints \
+	      WP_ENDPOINT_SLACK=0.08 sta -no_init -no_splash -exit scripts/worst_paths.tcl \
+	      > $(eco_results)/own_$${mode}_$$corner.log 2>&1 & \
+	  done; done; wait && \
+	  test $$(ls $(eco_results)/own_*.endpoints | wc -l) -eq 6 && \
+	  cat $(ECO_FLAT)/*.hold_endpoints $(eco_results)/own_*.endpoints > $(eco_results)/hold_endpoints && \
+	  $(orfs_eco) ECO_ENDPOINTS=$(eco_results)/hold_endpoints RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+	    RUN_LOG_NAME_STEM=eco run && \
+	  $(orfs_eco) do-finish do-gds && \
+	  echo $$key > $(BUILD)/binner/keys/eco; \
+	fi
