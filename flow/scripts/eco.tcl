@@ -4,9 +4,13 @@
 # found at the top's own endpoints (ECO_ENDPOINTS: lines of pin and slack),
 # and repairs them with a delay cell in front of each pin, where the slow
 # corner leaves the setup slack for it. Pins over the slew and capacitance
-# limits are repaired as well. Only changed nets are routed again.
+# limits and setup misses at the slow corner are repaired as well. Only new
+# and resized cells move, and only their nets are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_input.odb eco_input.sdc
+# The platform's excluded cells stay excluded: without this line repair chose
+# probec_p_8, whose supply pins the grid does not reach
+set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner {slow fast} {
@@ -29,12 +33,32 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
-puts "ECO: [dict size $misses] top-level endpoints miss hold in flat timing"
+puts "ECO: [dict size $misses] top-level endpoints miss hold in flat timing or come within 0.08 ns of it at the top alone"
+
+# ECO_ENDPOINTS also holds the top's own hold and removal endpoints in each
+# mode (scripts/worst_paths.tcl with the sign-off SDCs and the lanes' views,
+# below 0.08 ns): flat timing counts the lanes' registers into the mean clock
+# arrival that the port budgets start from, so a port path can meet flat and
+# miss at the top alone (rst_n into its synchronizer missed removal by
+# 0.016 ns in shift in signoff_binner_2 and met by 0.137 ns flat), and the
+# flow's extraction read those paths up to 0.06 ns better than sign-off's.
+# Endpoints within 0.02 ns under the flow's constraints are taken as well.
+set own 0
+foreach path [find_timing_paths -path_delay min -slack_max 0.02 -group_path_count 100000 -endpoint_path_count 1] {
+  set name [get_full_name [get_property $path endpoint]]
+  set slack [get_property $path slack]
+  if {[string match u_lane*/* $name]} continue
+  if {![dict exists $misses $name] || $slack < [dict get $misses $name]} {
+    dict set misses $name $slack
+  }
+  incr own
+}
+puts "ECO: $own top-level endpoints within 0.02 ns of hold at the top alone, [dict size $misses] in all"
 
 remove_fillers
 set places {}
 foreach inst [$block getInsts] {
-  dict set places [$inst getName] [$inst getLocation]
+  dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
 
@@ -61,14 +85,39 @@ dict for {name slack} $misses {
 # Slew and capacitance on the routed wires
 repair_design -slew_margin 10 -cap_margin 10
 
+# Setup at the slow corner, by sizing only: on binner_route_2 the buffering
+# moves split a net that carried 22 antenna diodes and left it at 359 fF and
+# a 6.6 ns slew. The flow's extraction read 0.21 ns more setup slack there
+# than sign-off's did, so repair keeps 0.3 ns in hand.
+if {[sta::worst_slack -max] < 0.3} {
+  repair_timing -setup -setup_margin 0.3 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
+}
+
+# Slew and capacitance once more, after the sizing
+repair_design -slew_margin 10 -cap_margin 10
+
+# Only new and resized cells move: the rest are locked while they are legalized
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
+      && [dict get $places $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Nets of new and moved cells lose their wires and are routed again
 set rerouted {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+  if {[dict exists $places $name]
+      && [dict get $places $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
