@@ -72,13 +72,13 @@ dict for {name slack} $misses {
   }
   set setup [get_property $pin slack_max]
   if {$setup < $setup_reserve} {
-    puts [format "ECO: %s misses hold by %.3f ns but has only %.3f ns of setup slack, left alone" $name $slack $setup]
+    puts [format "ECO: %s, hold slack %.3f ns, has only %.3f ns of setup slack and is left alone" $name $slack $setup]
     continue
   }
   set cell [lindex $hold_cells [expr {$slack < -0.15 ? 1 : 0}]]
   set net [get_nets -of_objects $pin]
   insert_buffer -buffer_cell $cell -net $net -load_pins $pin -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-  puts [format "ECO: %s misses hold by %.3f ns, %s in front of it" $name $slack $cell]
+  puts [format "ECO: %s, hold slack %.3f ns, %s in front of it" $name $slack $cell]
   incr index
 }
 
