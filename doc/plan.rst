@@ -655,6 +655,26 @@ allocators and its port 1 faces the pool port registers. Each store's port 0
 faces the intake and its port 1 faces the broadcast. Every SRAM gets a 10 um
 halo.
 
+Pool0 sits at the west end of the north row and the pool port's pins at the
+east end of the north edge, 2.9 mm apart. Its capture registers have two
+paths to share that distance: the read from the macro, which starts after the
+falling edge (about 3.4 ns for wire), and the path through the pool select to
+``pool_data`` (about 2.5 ns for wire, within the 6.6 ns output budget).
+Global placement put them beside the pins, and the read then missed setup by
+0.649 ns (run ``signoff_binner_2``). After global placement they therefore
+move into a box of the north strip at x = 1,980 to 2,260 um, about 1.7 mm
+east of pool0's read data pins, which divides the distance in that ratio
+(``flow/scripts/binner_place.tcl``). Pool1's capture registers lie beside
+both its port 1 and the pins and stay where placement puts them.
+
+After routing, a scripted ECO stage (``make binner-eco``,
+``flow/scripts/eco.tcl``) repairs what the routed wires leave: a delay cell
+in front of each top-level endpoint that misses hold in flat timing or comes
+within 0.08 ns of it at the top alone in any mode, slew and capacitance
+repair, and setup repair by sizing at the slow corner. Only new and resized
+cells move, and only their nets are routed again. Sign-off reads the ECO
+variant's database.
+
 The lane has 243 signal pins on its north edge, about 2.9 um apart, and its
 clock, reset, index, test and scan pins on its south edge. The top has 240
 pins on its north edge (about 13 um apart) and the APB, clock, reset, test and

@@ -4,7 +4,7 @@
 .PHONY: signoff signoff-build signoff-lane signoff-binner own-checks handoff
 signoff-build:
 	$(MAKE) lane-final
-	$(MAKE) LANE_VIEW_STAGE=final binner-final
+	$(MAKE) LANE_VIEW_STAGE=final binner-eco
 
 signoff-lane:
 	signoff run signoff/lane.toml -j $(SIGNOFF_CORES) --record
@@ -37,12 +37,12 @@ handoff: signoff-build handoff-collect
 # destination|source|content|made by. The netlists and SPEF are the sign-off
 # export and extraction of the same databases, which the collection checks.
 define handoff_files
-binner/binner.gds|$(call results,binner)/6_final.gds|top layout with the four lane instances and the eight SRAM macros merged|flow stage binner-final
-binner/binner.v|$(SIGNOFF_OUT)/binner/layout/final.v|top netlist, lanes and SRAMs as cells, antenna diodes kept|signoff export of binner 6_final.odb
-binner/binner.pg.v|$(SIGNOFF_OUT)/binner/layout/final.pg.v|top netlist with supply connections|signoff export of binner 6_final.odb
-binner/binner_ss_100C_1v60.spef|$(SIGNOFF_OUT)/binner/parasitics/ss_100C_1v60.spef|top parasitics, max RC, for ss_100C_1v60|signoff extraction of binner 6_final.odb
-binner/binner_ff_n40C_1v95.spef|$(SIGNOFF_OUT)/binner/parasitics/ff_n40C_1v95.spef|top parasitics, min RC, for ff_n40C_1v95|signoff extraction of binner 6_final.odb
-binner/binner_tt_025C_1v80.spef|$(SIGNOFF_OUT)/binner/parasitics/tt_025C_1v80.spef|top parasitics, nominal RC, for tt_025C_1v80|signoff extraction of binner 6_final.odb
+binner/binner.gds|$(eco_results)/6_final.gds|top layout with the four lane instances and the eight SRAM macros merged|flow stage binner-eco
+binner/binner.v|$(SIGNOFF_OUT)/binner/layout/final.v|top netlist, lanes and SRAMs as cells, antenna diodes kept|signoff export of binner eco/6_final.odb
+binner/binner.pg.v|$(SIGNOFF_OUT)/binner/layout/final.pg.v|top netlist with supply connections|signoff export of binner eco/6_final.odb
+binner/binner_ss_100C_1v60.spef|$(SIGNOFF_OUT)/binner/parasitics/ss_100C_1v60.spef|top parasitics, max RC, for ss_100C_1v60|signoff extraction of binner eco/6_final.odb
+binner/binner_ff_n40C_1v95.spef|$(SIGNOFF_OUT)/binner/parasitics/ff_n40C_1v95.spef|top parasitics, min RC, for ff_n40C_1v95|signoff extraction of binner eco/6_final.odb
+binner/binner_tt_025C_1v80.spef|$(SIGNOFF_OUT)/binner/parasitics/tt_025C_1v80.spef|top parasitics, nominal RC, for tt_025C_1v80|signoff extraction of binner eco/6_final.odb
 lane/lane.gds|$(call results,lane)/6_final.gds|lane layout|flow stage lane-final
 lane/lane.v|$(SIGNOFF_OUT)/lane/layout/final.v|lane netlist, antenna diodes kept|signoff export of lane 6_final.odb
 lane/lane.pg.v|$(SIGNOFF_OUT)/lane/layout/final.pg.v|lane netlist with supply connections|signoff export of lane 6_final.odb
@@ -63,14 +63,15 @@ handoff-collect:
 	  [ -f "$$source" ] || { echo "handoff: missing $$source ($$destination)" >&2; echo missing; }; \
 	done | grep -q missing && { echo "handoff: files missing, nothing collected" >&2; exit 1; }; \
 	for level in lane binner; do \
-	  odb=build/$$level/results/sky130hd/$$level/base/6_final.odb; \
+	  variant=base; [ $$level = binner ] && variant=eco; \
+	  odb=build/$$level/results/sky130hd/$$level/$$variant/6_final.odb; \
 	  hash=$$(sha256sum $$odb | cut -d' ' -f1); \
 	  grep -q "\"$$odb\": \"$$hash\"" $(SIGNOFF_OUT)/$$level/report.json || \
 	    { echo "handoff: $(SIGNOFF_OUT)/$$level is not from the current $$odb; run signoff on it first" >&2; exit 1; }; \
 	done
 	@lanes=$$($(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
 	  print(sum(1 for inst in layout.top_cell().each_inst() if layout.cell(inst.cell_index).name == "lane" and not layout.cell(inst.cell_index).bbox().empty()))' \
-	  $(call results,binner)/6_final.gds) || { echo "handoff: cannot read the top GDS" >&2; exit 1; }; \
+	  $(eco_results)/6_final.gds) || { echo "handoff: cannot read the top GDS" >&2; exit 1; }; \
 	[ "$$lanes" = 4 ] || { echo "handoff: the top GDS holds $$lanes lane instances with a layout, not 4" >&2; exit 1; }
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF)/binner $(HANDOFF)/lane $(HANDOFF_WORK)

@@ -241,7 +241,7 @@ if {[env_or SKEW_NETLIST ""] ne ""} {
 } elseif {$level eq "flat"} {
   give_up "the flat check reads netlists and SPEF: set SKEW_NETLIST"
 } else {
-  set ::env(SKEW_DB) [env_or SKEW_DB $root/build/$level/results/sky130hd/$level/base/6_final.odb]
+  set ::env(SKEW_DB) [env_or SKEW_DB $root/build/$level/results/sky130hd/$level/[expr {$level eq "binner" ? "eco" : "base"}]/6_final.odb]
   lappend required $::env(SKEW_DB)
   set tool openroad
 }

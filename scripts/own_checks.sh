@@ -7,6 +7,8 @@ cd "$(dirname "$0")/.."
 
 lane=build/lane/results/sky130hd/lane/base
 top=build/binner/results/sky130hd/binner/base
+# The routed top after its ECO stage
+top_final=build/binner/results/sky130hd/binner/eco
 signoff_lane=build/signoff/lane
 signoff_top=build/signoff/binner
 logs=build/own_checks
@@ -35,12 +37,12 @@ check floorplan_binner CHECK_LEVEL=binner CHECK_DB=$top/3_place.odb \
   openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
 check scan_lane CHECK_DB=$lane/6_final.odb \
   openroad -exit -no_splash -no_init scripts/check_scan.tcl
-check scan_binner CHECK_DB=$top/6_final.odb CHECK_LANE_DB=$lane/6_final.odb \
+check scan_binner CHECK_DB=$top_final/6_final.odb CHECK_LANE_DB=$lane/6_final.odb \
   openroad -exit -no_splash -no_init scripts/check_scan.tcl
 
 # Scan shift through every chain, on the routed netlists
 check shift_lane SCAN_DB=$lane/6_final.odb sh tests/scan_shift/run.sh lane
-check shift_binner SCAN_DB=$top/6_final.odb SCAN_LANE_DB=$lane/6_final.odb \
+check shift_binner SCAN_DB=$top_final/6_final.odb SCAN_LANE_DB=$lane/6_final.odb \
   sh tests/scan_shift/run.sh binner
 
 # Four-state reset check
@@ -63,7 +65,7 @@ check flat_timing FLAT_SOURCE=final FLAT_WORK=build/flat_timing \
   sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
 # IR drop with every SRAM marching, and the lane's utilization
-check ir_drop_bist IR_TOP_DB=$top/6_final.odb IR_LANE_DB=$lane/6_final.odb IR_WORK=build/ir_drop \
+check ir_drop_bist IR_TOP_DB=$top_final/6_final.odb IR_LANE_DB=$lane/6_final.odb IR_WORK=build/ir_drop \
   openroad -no_init -no_splash -exit scripts/ir_drop.tcl
 check utilization_lane UTIL_WORK=build/utilization \
   openroad -no_init -no_splash -exit scripts/utilization.tcl

@@ -188,7 +188,7 @@ set out [setting TEST_OUT ""]
 if {$out eq ""} {
   give_up "TEST_OUT is not set"
 }
-set top_db [setting TEST_TOP_DB $root/build/binner/results/sky130hd/binner/base/6_final.odb]
+set top_db [setting TEST_TOP_DB $root/build/binner/results/sky130hd/binner/eco/6_final.odb]
 set lane_db_path [setting TEST_LANE_DB $root/build/lane/results/sky130hd/lane/base/6_final.odb]
 foreach path [list $top_db $lane_db_path] {
   if {![file readable $path]} {

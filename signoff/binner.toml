@@ -60,8 +60,8 @@ reason = "the SRAM view asks 0.04 ns, which no standard cell drives; its constra
 
 [files]
 synth = "build/binner/results/sky130hd/binner/base/1_2_yosys.v"
-odb = "build/binner/results/sky130hd/binner/base/6_final.odb"
-gds = "build/binner/results/sky130hd/binner/base/6_final.gds"
+odb = "build/binner/results/sky130hd/binner/eco/6_final.odb"
+gds = "build/binner/results/sky130hd/binner/eco/6_final.gds"
 
 [[mode]]
 name = "func"
