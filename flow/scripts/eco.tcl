@@ -132,7 +132,21 @@ dict for {name net} $rerouted {
 }
 puts "ECO: [dict size $rerouted] nets routed again"
 global_route -end_incremental
+
+# Antennas on the new and rerouted nets, as the flow repairs them after global
+# routing and again after detailed routing: without this the first ECO of
+# binner_route_3 left four nets over the met1 ratio (up to 2,386 against 400)
+repair_antennas -iterations 5 -ratio_margin 30
+global_connect
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  global_connect
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 puts "ECO: $index delay cells"
