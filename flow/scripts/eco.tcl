@@ -132,13 +132,13 @@ dict for {name net} $rerouted {
 }
 puts "ECO: [dict size $rerouted] nets routed again"
 global_route -end_incremental
-
-# Antennas on the new and rerouted nets, as the flow repairs them after global
-# routing and again after detailed routing: without this the first ECO of
-# binner_route_3 left four nets over the met1 ratio (up to 2,386 against 400)
-repair_antennas -iterations 5 -ratio_margin 30
-global_connect
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+
+# Antennas on the routed wires, as the flow repairs them after detailed
+# routing: without this the first ECO of binner_route_3 left four nets over
+# the met1 ratio (up to 2,386 against 400). Repair on the global routes
+# instead took 212 diodes across the whole top and left 5,000 router
+# violations and a connectivity error (DRT-0206).
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas
