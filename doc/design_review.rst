@@ -140,7 +140,11 @@ to the architecture gets the same review.
      - The shift constraints leave ``scan_en`` free, so the functional paths
        from APB to core registers are timed on the shared clock and get hold
        repair.
-     - timing run in ``shift`` (not run yet: the top has no clock tree)
+     - timing run in ``shift`` on the routed top (run ``signoff_binner_3``,
+       its netlist and parasitics): the worst hold from an APB register to a
+       core register's functional input is +0.285 ns at ff,
+       ``u_apb_registers/bist_mask[5]`` to ``u_bist_controller/mask[5]``
+       (+0.748 ns at ss for the worst APB path of any kind)
    * - E
      - A reset of one domain during a self-test had no defined outcome.
      - medium

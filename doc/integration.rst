@@ -170,153 +170,21 @@ lane's clock pin plus the lane's own insertion delay.
      - tt_025C_1v80
      - ff_n40C_1v95
      - skew at ss
-   * - ``clk``, top, ``signoff_binner_1``
-     - 4.588 ns
-     - 2.520 ns
-     - 1.660 ns
-     - 872 ps
-   * - ``pclk``, top, ``signoff_binner_1``
-     - 1.559 ns
-     - 0.864 ns
-     - 0.568 ns
-     -
-   * - ``clk``, inside the lane, ``signoff_lane_2``
-     - 2.447 ns
-     - 1.350 ns
-     - 0.891 ns
-     - 293 ps
-   * - ``clk``, top, final run
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
-   * - ``pclk``, top, final run
-     - to be filled
-     - to be filled
-     - to be filled
-     -
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 86
-
-   * - signal
-     - what the chip provides
-   * - ``clk``
-     - 83.3 MHz (12.0 ns) in operation and self-test, and the tester's
-       25 MHz in scan
-   * - ``pclk``
-     - 50 MHz (20.0 ns) from the system fabric, asynchronous to ``clk``, and
-       unused while ``test_mode`` is 1
-   * - ``rst_n``
-     - active low, asserted asynchronously for at least 24 ns (two ``clk``
-       periods)
-   * - ``presetn``
-     - active low, asserted asynchronously for at least 40 ns (two ``pclk``
-       periods)
-
-Each reset may be asserted alone, with the outcome given in *Bentong-BIN
-interface*, section Resets. The releases are synchronized inside the block,
-so the chip need not align them with a clock. After ``rst_n`` rises the
-binner clears every tile, about 160 cycles, before it raises ``hub_ready``.
-In scan the synchronizers are bypassed and both resets reach the flip-flops
-directly.
-
-Ports and latency
------------------
-
-Every output comes from a register and every input goes straight into one,
-except ``pool_data``, which selects between the two pools' capture registers.
-The block leaves 4.8 ns of the 12 ns period outside on the hub stream and the
-bin records (the hub abuts the north edge), 6.6 ns on the pool port (the
-rasterizer is across the die) and 10 ns of the 20 ns ``pclk`` period on APB,
-all counted from the mean clock arrival.
-
-A pool read is taken at a rising edge with ``pool_read`` and ``pool_ready``
-high. Counting that cycle as cycle 0, ``pool_data`` carries the word in
-cycle 3 and holds it until the next read's word replaces it. One read can be
-taken in every cycle. ``pool_ready`` is low in reset, for at most four cycles
-after it, and while the self-test owns either pool.
-
-Modes
------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 14 14 18 42
-
-   * - mode
-     - ``test_mode``
-     - ``scan_en``
-     - clocks
-     - case settings in its constraints
-   * - ``func``
-     - 0
-     - 0
-     - ``clk`` 12.0 ns, ``pclk`` 20.0 ns
-     - both test pins held at 0
-   * - ``shift``
-     - 1
-     - free
-     - ``clk`` 40.0 ns
-     - ``test_mode`` at 1, ``scan_en`` left free so that shift and capture
-       are both timed
-   * - ``bist``
-     - 0
-     - 0
-     - ``clk`` 12.0 ns, ``pclk`` 20.0 ns
-     - as ``func``, and the BIST controller's collar selects held at 1
-
-The lane has no macros, so its ``bist`` constraints equal its ``func``
-constraints.
-
-Power
------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 60
-
-   * - mode
-     - power
-     - source
-   * - ``func``
-     - 189.1 mW
-     - the top with its four lanes at tt_025C_1v80 with the activity of the
-       bench's workload run (``signoff_binner_1``), the SRAMs by their
-       typical Liberty view. The lane alone takes 16.4 mW
-       (``signoff_lane_2``).
-   * - ``bist``
-     - 413.8 mW, estimate
-     - the IR-drop analysis at tt_025C_1v80 with all eight SRAMs marching at
-       6 mW each and the cells at their default activity
-       (``scripts/ir_drop.tcl`` on the routed levels)
-   * - ``shift``
-     - not measured
-     -
-
-Memory self-test from software
-------------------------------
-
-The self-test ends the frame. The tiles are cleared and both pools restart,
-so software may start it only once the rasterizer has finished with every
-clip list, and the hub must start a new frame afterwards. While it runs,
-``hub_ready`` stays low once the primitive in progress has been taken, and
-``pool_ready`` is low if a pool is selected. A test of all eight macros takes
-about 5,830 cycles (70 us) on an idle binner. The register sequence is in
-*Bentong-BIN scan and self-test*, section Memory self-test.
-
-Rasterizer obligations
-----------------------
-
-The hub may send ``FRAME``, and software may start a self-test, only once the
-rasterizer has finished reading the clip lists of the frame. The chip must
-give the hub and software a way to know this. The rasterizer reads a node
-only when a record or a node already read names it, and takes the clip of
-each linked level by the walk in *Bentong-BIN interface*, section Clip lists.
-
-Test
-----
+   * - ``clk``, top, ``signoff_binner_4``
+     - 4.772 ns
+     - 2.616 ns
+     - 1.718 ns
+     - 715 ps
+   * - ``pclk``, top, ``signoff_binner_4``
+     - 1.539 ns
+     - 0.854 ns
+     - 0.567 ns
+     - 62 ps
+   * - ``clk``, inside the lane, ``signoff_lane_4``
+     - 2.423 ns
+     - 1.337 ns
+     - 0.883 ns
+     - 265 ps
 
 In scan the tester holds ``test_mode`` at 1 and shifts 24 chains at 25 MHz
 on ``clk`` with ``scan_en`` at 1. In operation and self-test the chip ties
@@ -337,24 +205,21 @@ the block is handed over from its best routed databases while they are open.
    * - item
      - state
    * - clock skew
-     - 293 ps inside the lane at ss against 150 ps, 872 ps over the top's own
-       sinks against 300 ps, and 1,305 ps flat. The top's tree has no
-       planned trunk yet.
-   * - flat hold
-     - Hold misses by up to 0.105 ns at ff on paths from a lane into the top
-       and by 0.080 ns in ``shift`` on the reset input, which each level
-       alone meets. Setup is met flat in every mode (+0.125 ns at ss).
-   * - top sign-off run
-     - 114 crossings not yet listed with their schemes, constant outputs and
-       unread inputs not yet listed, 251 slew misses (worst 2.02 ns on an
-       SRAM address pin), port register skew 0.558 ns against 0.5 ns, and 3
-       LVS faults at a lane's edge from the clock-tree-stage lane abstract
-       that the top was routed on
+     - 265 ps inside the lane at ss against 150 ps, 715 ps over the top's
+       own sinks against 300 ps, and 932 ps flat (285 ps at ff). The top's
+       tree has no planned trunk yet. Flat timing meets in every mode and
+       corner with it.
    * - lane mutants
-     - 24 of 30 caught against 26. The six survivors change no output at
-       the top's ports
+     - 25 of 30 caught against 26. Four survivors change no output at the
+       top's ports; the fifth delays the first push after a frame within the
+       bound that the interface states
+   * - lane port budgets
+     - derived from an earlier routed top; derived again from the final top
+       they tighten ``cmd_ready`` to 8.67 ns and the earliest input arrival
+       to -0.56 ns (``state_read_data``). The lane has not been rebuilt
+       against them; flat timing of both final netlists meets.
    * - size
-     - the top's own logic is 27,283 cells against the estimate of 15,000,
+     - the top's own logic is 26,426 cells after synthesis against the estimate of 15,000,
        and the lane 21,405 against 16,000
    * - top views
      - no abstract or timing model of the top is produced yet

@@ -113,3 +113,43 @@ Sign-off timing (so_r3)
 
 Each of the three checks failed in ``so_r3`` only because its pending row
 had nothing left under it; the rows are removed.
+
+First full sign-off and the antenna fix
+---------------------------------------
+
+``signoff_binner_3`` (``make signoff`` on a clean checkout of commit
+``870dd97``, every flow stage reused by its content key) passed every check
+of the top but two: ``levels``, which stays open while the lane's own run is
+open on its mutants, and ``antenna``, which found four nets over the met1
+ratio (``net177`` at ``u_core_reset_pclk``, 577; ``net179`` at ``place6908``,
+2,386; ``net5636``, 618; one more; limit 400). They were nets that the ECO
+had routed again, after the flow's antenna repair. The ECO stage now repairs
+antennas on the routed wires and routes again, as the flow does after
+detailed routing. A first form of that fix repaired on the global routes
+instead: it put 212 diodes across the whole top, left over 5,000 router
+violations after three passes and stopped with a connectivity error
+(DRT-0206); it is not used.
+
+The own checks of that run were stopped after the skew checks, once the
+antenna fault was known. Up to there: the floorplan and scan targets and the
+shift through all 24 chains pass on the final netlists, the four-state reset
+check passes, and skew is 265 ps in the lane, 715 ps at the top (214 ps at
+ff) and 932 ps flat at ss (285 ps at ff). Flat timing, run on its own on that
+run's netlists and parasitics (``build/flat_r3``), met in every mode and
+corner: setup +0.163 ns at ss, hold +0.066 ns at ff.
+
+Design review case D
+--------------------
+
+Hold between the APB registers and the core registers in scan capture, timed
+in ``shift`` (``test_mode`` 1, ``scan_en`` free) on the netlist and
+parasitics of ``signoff_binner_3`` with OpenSTA, every path from an APB
+register clock pin, endpoints in the APB block, scan inputs, lockup latches
+and ports left out::
+
+   hold ff_n40C_1v95 0.285  u_apb_registers/bist_mask[5] -> u_bist_controller/mask[5]/D
+   hold ff_n40C_1v95 0.298  u_apb_registers/bist_mask[6] -> u_bist_controller/mask[6]/D
+   hold ff_n40C_1v95 0.301  u_apb_registers/bist_mask[2] -> u_bist_controller/mask[2]/D
+
+With scan inputs counted, the worst is +0.184 ns at ff (``bist_start`` into
+a scan input of ``u_broadcast``). The case is closed.

@@ -37,3 +37,7 @@ lane_route_3,2026-12-23,lane,final (top's port budgets; clock gates on own delay
 signoff_lane_3,2026-12-23,lane,signoff run OPEN (mutants 24/30); skew 265 ps ss / 87 ps ff,0.278,,0.044,0,0,189056,
 binner_route_2,2026-12-23,binner,final (on lane_route_3's final views; march through port 1; slew margin 50%),,,,0,0 router violations,,
 signoff_binner_2,2026-12-23,binner,signoff run (FAIL: slack; OPEN: electrical 1 pin and clocks 1 pin; structure crossings macros lvs drc pass),-0.649,-2.056,removal -0.016 in shift,0,0,369210,26426 synthesized
+binner_route_3,2026-12-23,binner,final (pool0 capture registers placed mid-strip; branch-net registers onto leaves),-0.280,-0.420,,0,0 router violations,,
+binner_eco_3,2026-12-23,binner,ECO on binner_route_3 (18 delay cells; sizing; 129 nets rerouted),0.163,0.000,0.056,,0,370238,
+signoff_binner_3,2026-12-23,binner,signoff run via make signoff (FAIL: antenna 4 nets after the ECO; levels open on the lane; all else pass),0.163,0.000,0.056,0,0,370238,26426 synthesized
+binner_eco_4,2026-12-23,binner,ECO with antenna repair on global routes (failed: 212 diodes; DRT-0206),,,,,,,
