@@ -13,7 +13,8 @@ and supplies in *Bentong-BIN integration notes*.
 The chain lists, lockup latches, unscanned cells and self-test timings are
 generated from the routed databases and a bench run, and are delivered with
 the block (section Generated files). The figures below come from the routed
-lane and top of runs ``lane_route_2`` and ``binner_route_1``.
+lane and top of runs ``lane_route_3`` and ``binner_route_3`` (the top after its
+ECO stage).
 
 Scan
 ----
@@ -65,7 +66,7 @@ Protocol
 The tester holds ``test_mode`` at 1, ``rst_n`` and ``presetn`` at 1 and
 ``pclk`` at 0, and clocks ``clk`` at 25 MHz. With ``scan_en`` at 1 each
 rising edge of ``clk`` moves every chain by one register, so a load takes
-788 cycles, the length of the longest chain. Capture is one or more ``clk``
+754 cycles, the length of the longest chain. Capture is one or more ``clk``
 pulses with ``scan_en`` at 0. The shift constraints time shift and capture on
 the same 40 ns clock, with 8 ns outside the block on every test pin and 4.8,
 6.6 and 10 ns on the hub, pool and APB ports as in operation, so capture is
@@ -103,26 +104,26 @@ and under each instance's name in ``scan_order_binner.txt``.
      - none
    * - 16, 17, 19, 20
      - top
-     - 788 each
+     - 752 each
      - none
    * - 18
      - top
-     - 788
+     - 752
      - two, around the APB registers
    * - 21, 22, 23
      - top
-     - 787 each
+     - 751 each
      - none
 
-That is 3,015 registers in each lane and 6,301 in the top, 18,361 in all. The
-shortest chain is 95.6% of the longest.
+That is 3,015 registers in each lane and 6,013 in the top, 18,073 in all. The
+shortest chain is 99.6% of the longest.
 
 Lockup latches
 ~~~~~~~~~~~~~~
 
 In scan the APB registers are clocked through the test clock mux, well ahead
-of the core registers. The flow keeps all 74 of them together in chain 18,
-at positions 7 to 80, and puts a lockup latch (``sky130_fd_sc_hd__dlxtn_1``)
+of the core registers. The flow keeps all 75 of them together in chain 18,
+at positions 12 to 85, and puts a lockup latch (``sky130_fd_sc_hd__dlxtn_1``)
 at each crossing between the two trees. Each latch is open while the clock of
 the register before it is low, so the register after it still sees the old
 bit at the edge that launches the new one, however late its own clock comes.
@@ -135,10 +136,10 @@ bit at the edge that launches the new one, however late its own clock comes.
      - after
      - before
    * - ``scan_lockup_18_0``
-     - ``u_intake/core_ready`` (core tree)
-     - ``u_apb_registers/u_ready_sync/sync_stage[0]`` (APB tree)
+     - ``u_apb_registers/error_bits[1]`` (core tree)
+     - ``u_apb_registers/g_error_sync[1].u_error_sync/sync_stage[0]`` (APB tree)
    * - ``scan_lockup_18_1``
-     - ``u_apb_reset/release_stage[0]`` (APB tree)
+     - ``u_apb_registers/u_bist_busy_sync/sync_stage[1]`` (APB tree)
      - ``u_apb_registers/error_bits[2]`` (core tree)
 
 The latches hold no state of their own and add no shift cycle.
@@ -175,11 +176,8 @@ The macros' outputs are unknown to ATPG. 64 registers behind each macro
 capture them (the collar's port 1 capture register and the march engine's
 read register), 512 in all, and ATPG must mask them in capture or model the
 macros. They are listed in ``scan_macro_captures.csv``. These two counts are
-taken from the RTL. The routed top of ``binner_route_1``, on which the chain
-figures above rest, still holds the previous march engine with a second read
-register on port 0 (35 flip-flops more per engine), so it has 768 such
-registers and 280 more scan registers than the RTL gives now. The generated
-files list those until the top is rebuilt.
+taken from the RTL, and the routed top of ``binner_route_3`` holds the same
+512.
 
 Shift simulation
 ~~~~~~~~~~~~~~~~
@@ -188,7 +186,7 @@ Shift simulation
 It writes the gate netlist and the chain lengths from the database, holds
 ``test_mode`` and ``scan_en`` at 1, the resets high and every other input low,
 and clocks ``clk`` at 25 MHz. Each chain takes its own pseudo-random pattern
-for twice the longest chain plus 32 cycles (1,608 cycles for the top), and
+for twice the longest chain plus 32 cycles (1,540 cycles for the top), and
 every bit must leave its ``scan_out`` exactly the chain's length later. The
 cells are modelled without timing. In the run on the top each lane is a shift
 register of its chain lengths, and the lane's own netlist is shifted by
@@ -204,12 +202,12 @@ register of its chain lengths, and the lane's own netlist is shifted by
      - result
    * - lane
      - routed lane (``6_final.odb``)
-     - to be filled
-     - to be filled
+     - ``lane_route_3``, own checks of ``signoff_binner_3``
+     - 4 chains of 753 to 754 registers shifted, pass
    * - binner
-     - routed top (``6_final.odb``)
-     - to be filled
-     - to be filled
+     - routed top after its ECO (``eco/6_final.odb``)
+     - ``binner_route_3``, own checks of ``signoff_binner_3``
+     - 24 chains of 751 to 754 registers shifted in 1,540 cycles, pass
 
 Memory self-test
 ----------------
