@@ -174,7 +174,7 @@ lane's clock pin plus the lane's own insertion delay.
      - 4.772 ns
      - 2.616 ns
      - 1.718 ns
-     - 715 ps
+     - 714 ps
    * - ``pclk``, top, ``signoff_binner_4``
      - 1.539 ns
      - 0.854 ns
@@ -205,8 +205,8 @@ the block is handed over from its best routed databases while they are open.
    * - item
      - state
    * - clock skew
-     - 265 ps inside the lane at ss against 150 ps, 715 ps over the top's
-       own sinks against 300 ps, and 932 ps flat (285 ps at ff). The top's
+     - 265 ps inside the lane at ss against 150 ps, 714 ps over the top's
+       own sinks against 300 ps, and 931 ps flat (285 ps at ff). The top's
        tree has no planned trunk yet. Flat timing meets in every mode and
        corner with it.
    * - lane mutants

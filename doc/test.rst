@@ -202,11 +202,11 @@ register of its chain lengths, and the lane's own netlist is shifted by
      - result
    * - lane
      - routed lane (``6_final.odb``)
-     - ``lane_route_3``, own checks of ``signoff_binner_3``
+     - ``lane_route_3``, own checks with ``signoff_binner_4``
      - 4 chains of 753 to 754 registers shifted, pass
    * - binner
      - routed top after its ECO (``eco/6_final.odb``)
-     - ``binner_route_3``, own checks of ``signoff_binner_3``
+     - ``binner_route_3`` and its ECO, own checks with ``signoff_binner_4``
      - 24 chains of 751 to 754 registers shifted in 1,540 cycles, pass
 
 Memory self-test
@@ -461,9 +461,9 @@ all.
    * - run
      - worst drop, top
      - worst drop, lane
-   * - final run
-     - to be filled
-     - to be filled
+   * - ``binner_route_3`` with its ECO, own checks with ``signoff_binner_4``
+     - 0.68% on VSS (12.2 mV), 0.031% on VDD
+     - 0.028% on VSS, 0.023% on VDD
 
 Generated files
 ---------------

@@ -41,3 +41,7 @@ binner_route_3,2026-12-23,binner,final (pool0 capture registers placed mid-strip
 binner_eco_3,2026-12-23,binner,ECO on binner_route_3 (18 delay cells; sizing; 129 nets rerouted),0.163,0.000,0.056,,0,370238,
 signoff_binner_3,2026-12-23,binner,signoff run via make signoff (FAIL: antenna 4 nets after the ECO; levels open on the lane; all else pass),0.163,0.000,0.056,0,0,370238,26426 synthesized
 binner_eco_4,2026-12-23,binner,ECO with antenna repair on global routes (failed: 212 diodes; DRT-0206),,,,,,,
+binner_eco_5,2026-12-23,binner,ECO with antenna repair on routed wires (18 delay cells; 17 diodes in two rounds; 0 router violations),0.163,0.000,0.058,,0,370280,
+signoff_lane_4,2026-12-23,lane,signoff run OPEN (mutants 25/30) in the steps of make signoff at 57c571f,0.278,,0.044,0,0,189056,
+signoff_binner_4,2026-12-23,binner,signoff run OPEN (levels only: the lane is open); 29 checks pass incl. DRC LVS antenna,0.163,0.000,0.058,0,0,370280,26426 synthesized
+own_checks_4,2026-12-23,both,own checks: flat timing met in 3 modes at ss and ff (+0.163/+0.066); scan and shift pass; IR 0.68% top; skew over (lane 265 top 714 flat 931 ps at ss),0.163,0.000,0.066,,,,

@@ -1,19 +1,19 @@
 name,figure,value
 binner,bench_cycles,4754
 binner,bench_tiles_per_kcycle,3965
-binner,cell_area_um2,369209
+binner,cell_area_um2,370280
 binner,core_area_um2,6.32302e+06
 binner,die_area_um2,6.48e+06
-binner,excepted_endpoints,236
+binner,excepted_endpoints,248
 binner,exceptions,10
-binner,hold_slack_ns,-0.024058
+binner,hold_slack_ns,0.058127
 binner,max_delays_ns,12
 binner,period_ns,12
-binner,power_mw,191.992
-binner,setup_slack_ns,-0.648862
+binner,power_mw,192.309
+binner,setup_slack_ns,0.162935
 binner,synth_cells,26426
-binner,timed_endpoints,62831
-binner,wire_length_um,2.34013e+06
+binner,timed_endpoints,62837
+binner,wire_length_um,2.35569e+06
 lane,bench_cycles,4754
 lane,bench_tiles_per_kcycle,3965
 lane,cell_area_um2,189056

@@ -10,66 +10,79 @@ partition `lane` placed four times in the top `binner`, classify four tiles per
 cycle at 83.3 MHz. The design holds eight sky130 SRAMs with March C- self-test
 over APB, and scan. It is implemented in sky130hd with OpenROAD-flow-scripts.
 
-![Routed top level (run binner_route_2)](runs/binner_route.png)
+![Routed top level (run binner_route_3 with its ECO)](runs/binner_route.png)
 
 ## Targets and results
 
-Figures come from the runs named: the lane was built from commit `ffe1c8f`,
-the top from `4ade895`, the bench figures from `3ee02d4`; all are recorded under `runs/`
-(`runs/runs.csv`, `runs/signoff.csv` and one record for each run that decided
-something). Timing is at ss_100C_1v60 (setup) and ss and ff_n40C_1v95 (hold)
-with 5% OCV and the specification's uncertainty. Every SRAM figure rests on
-the macros' typical Liberty view with a 10% derate and is an estimate.
+Figures come from the runs named, all recorded under `runs/` (`runs/runs.csv`,
+`runs/signoff.csv` and one record for each run that decided something). The
+lane was built from commit `ffe1c8f` (lane_route_3); the top was built from
+commit `4acf65b` (binner_route_3) and its ECO from commit `496a5ca`; the
+sign-off and own-check figures come from `make signoff` on a clean checkout
+of commit `57c571f`, whose flow stages were all reused by their content keys
+(signoff_lane_4, signoff_binner_4, own_checks_4); the steps of `make signoff` ran one by one there. Timing is at ss_100C_1v60
+(setup) and ss and ff_n40C_1v95 (hold) with 5% OCV and the specification's
+uncertainty. Every SRAM figure rests on the macros' typical Liberty view with
+a 10% derate and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at ss | 12.0 ns, slack at least 0 | lane +0.278 ns; top -0.649 ns in func and bist (pool0's read into its capture register, 12 endpoints; miss) | signoff_lane_3, signoff_binner_2 |
-| hold at ss and ff | slack at least 0 | lane +0.044 ns; top met in every mode and corner but removal in shift, -0.016 ns on `rst_n` (miss) | signoff_lane_3, signoff_binner_2 |
+| core clock, setup at ss | 12.0 ns, slack at least 0 | lane +0.278 ns; top +0.163 ns in every mode | signoff_lane_4, signoff_binner_4 |
+| hold and removal at ss and ff | slack at least 0 | lane +0.044 ns; top +0.058 ns (shift at ff) | signoff_lane_4, signoff_binner_4 |
+| flat timing, both levels, 3 modes, ss and ff | no violation | met in every mode and corner: setup +0.163 ns at ss, hold +0.066 ns at ff | `scripts/flat_timing.tcl` in own_checks_4 |
 | throughput | at least 3,600 tiles per 1,000 cycles | 3,965 | bench run `test=workload` |
 | lane size | 16,000 cells (ceiling 32,000) | 21,405 after synthesis, six edge evaluators | lane_synth_2 |
-| top size | 15,000 cells (ceiling 30,000) | 26,426 of its own after synthesis | signoff_binner_2 |
-| outline (locked goals) | lane at most 373,600 um2, top at most 6,480,000 um2 | lane 715.3 x 522.24 um (373,558 um2, 53.5% routed); top 3,600 x 1,800 um, channels 39.56 um | signoff_lane_3, binner_route_2 |
-| routing | no overflow, no DRC marker | lane and top DRC clean; top: no global-route overflow, 0 router violations | signoff_lane_3, signoff_binner_2 |
-| scan | at most 32 chains, shortest at least 90% of longest | 24 chains; top chains 751 to 752 registers; shift through every chain passed on the previous routed levels | `scripts/check_scan.tcl`, `tests/scan_shift/run.sh` on binner_route_1 |
-| skew | 150 ps in a lane, 300 ps flat | lane 265 ps at ss (miss), 87 at ff; top 872 ps at ss on binner_route_1 (miss); flat 1,305 ps at ss on binner_route_1 (miss) | `scripts/clock_skew.tcl` on signoff_lane_3 and signoff_binner_1 |
-| port register skew | within 0.5 ns of the mean | within on the top (0.558 ns before) | signoff_binner_2 |
-| IR drop in BIST (6 mW per SRAM) | 2% top, 1% lane | top 0.92% (VSS), lane 0.025% on the previous routed levels | `scripts/ir_drop.tcl` on binner_route_1 |
-| flat timing, both levels, 3 modes, ss and ff | no violation | hold at ff +0.038 ns (was -0.105); hold in shift -0.011 ns, setup -0.470 ns (miss); not judged, 1,195 nets without parasitics in the flow netlist | `scripts/flat_timing.tcl` on binner_route_2 |
-| bench and coverage | every run passes, 90% of lines and branches | 12 runs pass, among them two fault-injection runs and a cycle-timing run; 100% of lines and branches at both levels with no exclusion on the march compare | signoff_lane_3, signoff_binner_2 |
+| top size | 15,000 cells (ceiling 30,000) | 26,426 of its own after synthesis | signoff_binner_4 |
+| outline (locked goals) | lane at most 373,600 um2, top at most 6,480,000 um2 | lane 715.3 x 522.24 um (373,558 um2, 53.5% routed); top 3,600 x 1,800 um | signoff_lane_4, signoff_binner_4 |
+| routing | no overflow, no DRC marker | both levels DRC and LVS clean; top: no global-route overflow, 0 router violations after the ECO | signoff_lane_4, signoff_binner_4 |
+| slew, capacitance, clock pin slew | Liberty and SDC limits | top: none over; clock pin slew 146 ps at tt (limit 150) | signoff_binner_4 |
+| scan | at most 32 chains, shortest at least 90% of longest | 24 chains of 751 to 754 registers; shift passes through every chain on the final netlists | `scripts/check_scan.tcl`, `tests/scan_shift/run.sh` in own_checks_4 |
+| skew | 150 ps in a lane, 300 ps flat | lane 265 ps at ss (miss), 87 at ff; top 714 ps at ss (miss), 214 at ff; flat 931 ps at ss (miss), 285 at ff | `scripts/clock_skew.tcl` in own_checks_4 |
+| port register skew | within 0.5 ns of the mean | 0.284 ns at most | signoff_binner_4 |
+| IR drop in BIST (6 mW per SRAM) | 2% top, 1% lane | top 0.68% (VSS), lane 0.028%, 0.71% both | `scripts/ir_drop.tcl` in own_checks_4 |
+| bench and coverage | every run passes, 90% of lines and branches | 12 runs pass, among them two fault-injection runs and a cycle-timing run; 100% of lines and branches at both levels | signoff_lane_4, signoff_binner_4 |
 | self-test | March C- finds every fault that it can | 18 of 18 faults on port 0 and 15 of 15 on port 1 found, each on its own macro; a read-port address that holds the last word read is a known blind spot of March C- and is run as such | bench runs `test=selftest_fault` |
-| mutants | 26 of 30 and 14 of 20 | top 27 of 30 and 17 of 20; lane 25 of 30 (open) and 17 of 20, with the bench's cycle-timing run | bench runs of the cycle-timing checks (build h_mut runs), signoff_binner_2 |
-| four-state reset | no control output unknown | pass | `tests/reset_xcheck/run.sh` |
-| power in the workload | (no limit) | lane 17.5 mW; top 192.0 mW with four lanes and 4 mW per SRAM (estimate) | signoff_lane_3, signoff_binner_2 |
-| sign-off | SIGNOFF PASS at every level | lane OPEN (mutants only); top FAIL on slack, OPEN on electrical and clocks, DRC clean; it also failed on the pending rows of the classes it closed (crossings, macros, LVS), which are now out of the list | signoff_lane_3, signoff_binner_2 |
+| mutants | 26 of 30 and 14 of 20 | top 27 of 30 and 17 of 20; lane 25 of 30 (open) and 17 of 20 | signoff_binner_4, signoff_lane_4 |
+| four-state reset | no control output unknown | pass | `tests/reset_xcheck/run.sh` in own_checks_4 |
+| power in the workload | (no limit) | lane 17.5 mW; top 192.3 mW with four lanes and 4 mW per SRAM (estimate) | signoff_lane_4, signoff_binner_4 |
+| sign-off | SIGNOFF PASS at every level | lane OPEN (mutants only); top OPEN on `levels` alone, because the lane's run is open; every other check passes, DRC and LVS clean | signoff_lane_4, signoff_binner_4 |
 
 ## What is closed and what is open
 
-Closed since the first routed top: the top's structure and crossing lists,
-its macros and LVS (the top is now built on the routed lane's views), slew
-repair down to one pin, the port register skew, the lane-into-top hold misses
-of flat timing (the lane's views carried its clock driver), the lane's port
-budgets from the routed top (doc/plan.rst, Timing budgets), a design fault
-that the new fault-injection runs found (the self-test read port 1 only once,
-so 9 of 12 read-path faults went unseen; the march now reads through port 1,
-runs/rtl_march_port1.rst), and the hand-off documents and generators
-(doc/test.rst, doc/integration.rst, standalone constraints, make
-handoff-collect).
+Closed: the top's setup and hold in every mode and corner, its slew,
+capacitance and clock pin slew, and flat timing across both levels in all
+three modes at ss and ff. The pool0 read path, -0.649 ns before, met once its
+capture registers were placed between pool0's port 1 and the pool port pins
+and the routed top went through a scripted ECO stage (`make binner-eco`:
+delay cells at the hold endpoints that flat timing and the top's own checks
+name, slew repair, setup repair by sizing, antenna repair on the rerouted
+nets); runs/binner_route_3.rst records the causes, the fixes and the figures
+before and after. Earlier: the structure and crossing lists, macros and LVS
+on the routed lane's views, the lane-into-top hold misses (the lane's views
+carried its clock driver), the lane's port budgets, the self-test's port 1
+read (runs/rtl_march_port1.rst) and the hand-off documents and generators.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- Top setup -0.649 ns at ss on pool0's read data: placement put the capture
-  registers near the pool port's pins at the east end instead of beside
-  pool0's port 1 (runs/signoff_binner_2.rst).
-- Removal -0.016 ns in shift on `rst_n`, one clock pin slew of 209 ps at tt,
-  one SRAM address pin at 1.529 ns slew.
-- Flat timing: hold -0.011 ns in shift and the pool0 setup miss; not yet run
-  on the sign-off netlists, and the written hold ECO stage (`make
-  binner-eco`) has not run.
-- Skew: 265 ps inside the lane after the clock-gate drive (two attempts), 872
-  ps over the top's sinks (three attempts, runs/binner_clock_trials.rst);
-  the planned trunk is not built.
-- Lane mutants 25 of 30 (bar 26); the one survivor that an output can show is a stall where the interface gives only a bound.
-- The project's own checks were not run on the new top.
+- Lane mutants 25 of 30 (bar 26); the one survivor that an output can show is
+  a stall where the interface gives only a bound. The top's `levels` check
+  stays open while the lane's own run is open.
+- Skew: 265 ps inside the lane (two attempts), 714 ps over the top's sinks
+  (three attempts, runs/binner_clock_trials.rst; the planned trunk is not
+  built) and 931 ps flat at ss (285 ps at ff). Flat timing meets in spite of it.
+- The lane's port budgets were derived from binner_route_1. Derived again
+  from binner_route_3 they tighten `cmd_ready` to 8.67 ns and the earliest
+  input arrivals to as low as -0.56 ns (`state_read_data`); the lane has not
+  been rebuilt against them. Flat timing on both final netlists meets with
+  them as built (hold +0.066 ns at ff).
+- Release 1.0 is not tagged: both levels must first pass sign-off.
+
+Pictures and excerpts in `runs/`: the routed top (above) and lane, the
+placement coloured by unit and the clock tree of each level
+(`*_place.png`, `*_clock.png`), the ten worst setup and hold paths of each
+level and flat in every mode and corner (`worst_paths_*.txt`) and the skew
+tables (`skew_tables.txt`), generated by `scripts/run_excerpts.sh` from
+signoff_lane_4, signoff_binner_4 and own_checks_4.
 
 The design is not signed off.
 
@@ -92,7 +105,7 @@ checks on both levels, the four-state reset check and its bad input, the lane
 through global placement with the floorplan and scan checks, the scan shift
 through every lane chain, `signoff run --early` on the placed lane and on the
 synthesized top, and the bad inputs of the shift test and the skew script
-(38 minutes on 15 cores for commit `414f7a3`, beside a sign-off run).
+(47 minutes on 15 cores for commit `079b74e`, beside a top ECO and a sign-off run).
 
 `make signoff` builds both levels to GDS from a clean checkout (the top on
 the routed lane's views), runs `signoff run` on each level and then
