@@ -236,6 +236,8 @@ Lane ports
 Every lane port except ``clk``, ``rst_n``, ``lane_index``, ``test_mode``,
 ``scan_en``, ``scan_in`` and ``scan_out`` is registered inside the lane. Each
 input goes straight into a register, and each output comes straight from one.
+Those output registers are cleared by ``rst_n``, so every output reads 0 while
+``rst_n`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +281,9 @@ input goes straight into a register, and each output comes straight from one.
    * - ``state_read``, ``state_read_addr``
      - out
      - 1, 8
-     - read of the bank through port 1
+     - read of the bank through port 1, one for each tile that a sweep
+       visits. A ``FRAME`` reads nothing, and neither does a ``FILL`` with no
+       tile of its box in the lane's columns.
    * - ``state_read_data``
      - in
      - 32

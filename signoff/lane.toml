@@ -64,6 +64,15 @@ model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kby
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v", "tb/sram_faults.sv"]
 
+# The lane at its own ports: the plan's tile-state word, bank reads and
+# allocator, and every output at 0 in reset (tests/lane_bench/lane_tb.sv).
+# Counts for bench and mutants, not at a release, where only the top's bench
+# above counts.
+[[extra_bench]]
+top = "lane_tb"
+files = ["tests/lane_bench/lane_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 # Coverage exclusions
 [[coverage.exclude]]
 module = "reset_synchronizer"
