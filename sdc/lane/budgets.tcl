@@ -2,54 +2,54 @@
 # Lane port budgets in ns from the mean register clock arrival: port {direction max min}
 set lane_budgets {
   func {
-    cmd_ready            {output  9.11  0.00}
+    cmd_ready            {output  8.67  0.00}
     cmd_valid            {input   7.20  0.00}
-    link_done            {input   7.20  0.00}
-    link_exhausted       {input   7.20  0.00}
-    link_grant_valid     {input   7.20  0.00}
+    link_done            {input   7.20 -0.23}
+    link_exhausted       {input   7.20 -0.38}
+    link_grant_valid     {input   7.20 -0.34}
     link_valid           {output  7.20  0.00}
-    record_almost_full   {input   7.20  0.00}
+    record_almost_full   {input   7.20 -0.21}
     record_valid         {output  7.20  0.00}
-    state_read           {output  7.20 -0.03}
+    state_read           {output  7.20  0.00}
     state_write          {output  7.20  0.00}
     status_busy          {output  7.20  0.00}
     status_frame         {output  7.20  0.00}
     status_pool_error    {output  7.20  0.00}
     status_pop_error     {output  7.20  0.00}
     status_push_error    {output  7.20  0.00}
-    cmd_data[*]          {input   7.20  0.00}
-    link_addr[*]         {output  7.20 -0.10}
-    link_data[*]         {output  7.20 -0.12}
-    link_grant_addr[*]   {input   7.20  0.00}
-    record_data[*]       {output  7.20 -0.09}
+    cmd_data[*]          {input   7.20 -0.45}
+    link_addr[*]         {output  7.20  0.00}
+    link_data[*]         {output  7.20  0.00}
+    link_grant_addr[*]   {input   7.20 -0.19}
+    record_data[*]       {output  7.20  0.00}
     state_read_addr[*]   {output  7.20  0.00}
-    state_read_data[*]   {input   7.20  0.00}
+    state_read_data[*]   {input   7.20 -0.56}
     state_write_addr[*]  {output  7.20  0.00}
     state_write_data[*]  {output  7.20  0.00}
   }
   shift {
-    cmd_ready            {output  9.11  0.00}
+    cmd_ready            {output  8.67  0.00}
     cmd_valid            {input   7.20  0.00}
-    link_done            {input   7.20  0.00}
-    link_exhausted       {input   7.20  0.00}
-    link_grant_valid     {input   7.20  0.00}
+    link_done            {input   7.20 -0.23}
+    link_exhausted       {input   7.20 -0.38}
+    link_grant_valid     {input   7.20 -0.34}
     link_valid           {output  7.20  0.00}
-    record_almost_full   {input   7.20  0.00}
+    record_almost_full   {input   7.20 -0.21}
     record_valid         {output  7.20  0.00}
-    state_read           {output  7.20 -0.03}
+    state_read           {output  7.20  0.00}
     state_write          {output  7.20  0.00}
     status_busy          {output  7.20  0.00}
     status_frame         {output  7.20  0.00}
     status_pool_error    {output  7.20  0.00}
     status_pop_error     {output  7.20  0.00}
     status_push_error    {output  7.20  0.00}
-    cmd_data[*]          {input   7.20  0.00}
-    link_addr[*]         {output  7.20 -0.10}
-    link_data[*]         {output  7.20 -0.12}
-    link_grant_addr[*]   {input   7.20  0.00}
-    record_data[*]       {output  7.20 -0.09}
+    cmd_data[*]          {input   7.20 -0.45}
+    link_addr[*]         {output  7.20  0.00}
+    link_data[*]         {output  7.20  0.00}
+    link_grant_addr[*]   {input   7.20 -0.19}
+    record_data[*]       {output  7.20  0.00}
     state_read_addr[*]   {output  7.20  0.00}
-    state_read_data[*]   {input   7.20  0.00}
+    state_read_data[*]   {input   7.20 -0.56}
     state_write_addr[*]  {output  7.20  0.00}
     state_write_data[*]  {output  7.20  0.00}
   }
