@@ -15,9 +15,11 @@ registers, self-test and resets are specified in *Bentong-BIN interface*, the
 floorplan and budgets in *Bentong-BIN implementation plan*, and the scan and
 self-test for the test group in *Bentong-BIN scan and self-test*.
 
-The block is not signed off. The views and figures below come from the
-routed lane of run ``lane_route_2`` (sign-off run ``signoff_lane_2``) and the
-routed top of run ``binner_route_1`` (sign-off run ``signoff_binner_1``).
+The sign-off command passes both levels (``signoff_lane_6``,
+``signoff_binner_6``), but not at a release, and the clock skew misses its
+budget (see Known limits and open items). The views and figures below come
+from the routed lane of run ``lane_route_4`` and the routed top of run
+``binner_route_4`` after its ECO stage.
 Every figure that rests on the SRAMs' typical Liberty view is an estimate.
 
 Hand-off views
@@ -170,21 +172,21 @@ lane's clock pin plus the lane's own insertion delay.
      - tt_025C_1v80
      - ff_n40C_1v95
      - skew at ss
-   * - ``clk``, top, ``signoff_binner_4``
-     - 4.772 ns
-     - 2.616 ns
-     - 1.718 ns
-     - 714 ps
-   * - ``pclk``, top, ``signoff_binner_4``
-     - 1.539 ns
-     - 0.854 ns
-     - 0.567 ns
+   * - ``clk``, top, ``signoff_binner_6``
+     - 4.731 ns
+     - 2.599 ns
+     - 1.708 ns
+     - 689 ps
+   * - ``pclk``, top, ``signoff_binner_6``
+     - 1.572 ns
+     - 0.870 ns
+     - 0.578 ns
      - 62 ps
-   * - ``clk``, inside the lane, ``signoff_lane_4``
-     - 2.423 ns
-     - 1.337 ns
-     - 0.883 ns
-     - 265 ps
+   * - ``clk``, inside the lane, ``signoff_lane_6``
+     - 2.382 ns
+     - 1.317 ns
+     - 0.870 ns
+     - 270 ps
 
 In scan the tester holds ``test_mode`` at 1 and shifts 24 chains at 25 MHz
 on ``clk`` with ``scan_en`` at 1. In operation and self-test the chip ties
@@ -205,19 +207,28 @@ the block is handed over from its best routed databases while they are open.
    * - item
      - state
    * - clock skew
-     - 265 ps inside the lane at ss against 150 ps, 714 ps over the top's
-       own sinks against 300 ps, and 931 ps flat (285 ps at ff). The top's
-       tree has no planned trunk yet. Flat timing meets in every mode and
-       corner with it.
+     - 270 ps inside the lane at ss against 150 ps, 689 ps over the top's
+       own sinks against 300 ps, and 1,040 ps flat (307 ps at ff). The top's
+       tree has no planned trunk yet. A trial with sized leaf buffers took the
+       lane to 176 ps at the cost of 107 ps of setup and was not adopted.
+       Flat timing meets in every mode and corner with it.
    * - lane mutants
-     - 25 of 30 caught against 26. Four survivors change no output at the
-       top's ports; the fifth delays the first push after a frame within the
-       bound that the interface states
+     - 28 of 30 caught against 26 with the lane's own testbench, 25 of 30 with
+       the top's testbench alone, which is what a release counts. Three of
+       the survivors of the top's testbench change lane outputs but no
+       output of the top.
    * - lane port budgets
-     - derived from an earlier routed top; derived again from the final top
-       they tighten ``cmd_ready`` to 8.67 ns and the earliest input arrival
-       to -0.56 ns (``state_read_data``). The lane has not been rebuilt
-       against them; flat timing of both final netlists meets.
+     - the lane is built against budgets derived from ``binner_route_3``.
+       Derived once more from ``binner_route_4`` they loosen ``cmd_ready`` to
+       8.85 ns and move the earliest input arrivals by up to 0.18 ns earlier
+       (``link_done`` -0.41 ns, ``state_read_data`` -0.67 ns), so the loop
+       has not settled. Flat timing of both final netlists meets (hold
+       +0.052 ns at ff).
+   * - lane timing views
+     - the Liberty views differ from flat timing through the lane ports by
+       up to 0.35 ns at ss (the view optimistic in setup), against a
+       tolerance of 25 ps (``scripts/view_match.tcl``, run ``view_match_1``).
+       Judge the top by flat timing.
    * - size
      - the top's own logic is 26,426 cells after synthesis against the estimate of 15,000,
        and the lane 21,405 against 16,000

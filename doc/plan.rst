@@ -708,7 +708,7 @@ specification's shares (7.2 ns for the top's side, 0 ns for the earliest
 edge) stay as the loosest values, so a budget can only tighten the lane. The
 script writes the generated budget file that the lane's constraints read.
 
-.. list-table:: Lane port budgets from the routed top (run ``binner_route_1``), func and bist
+.. list-table:: Lane port budgets from the final top (run ``binner_route_3`` with its ECO), func and bist
    :header-rows: 1
    :widths: 30 12 16 16 26
 
@@ -719,79 +719,98 @@ script writes the generated budget file that the lane's constraints read.
      - top's figure (max, min)
    * - ``cmd_ready``
      - output
-     - 9.11
+     - 8.67
      - 0.00
-     - 9.11, 0.77
-   * - ``cmd_valid``, ``cmd_data``
+     - 8.67, 1.18
+   * - ``cmd_valid``
      - input
      - 7.20
      - 0.00
-     - 4.17, 0.13
+     - 2.55, 0.01
+   * - ``cmd_data``
+     - input
+     - 7.20
+     - -0.45
+     - 3.74, -0.45
    * - ``state_read``
      - output
      - 7.20
-     - -0.03
-     - 1.60, -0.03
+     - 0.00
+     - 2.25, 0.22
    * - ``state_read_addr``, ``state_write``, ``state_write_addr``, ``state_write_data``
      - output
      - 7.20
      - 0.00
-     - 1.50, 0.01
+     - 2.60, 0.27
    * - ``state_read_data``
      - input
      - 7.20
-     - 0.00
-     - 1.72, 0.12
+     - -0.56
+     - 1.17, -0.56
    * - ``link_valid``
      - output
      - 7.20
      - 0.00
-     - 4.74, 0.09
-   * - ``link_addr``
+     - 5.64, 0.41
+   * - ``link_addr``, ``link_data``
      - output
-     - 7.20
-     - -0.10
-     - 1.30, -0.10
-   * - ``link_data``
-     - output
-     - 7.20
-     - -0.12
-     - 1.34, -0.12
-   * - ``link_grant_valid``, ``link_grant_addr``, ``link_exhausted``, ``link_done``
-     - input
      - 7.20
      - 0.00
-     - 2.86, 0.17
+     - 3.04, 0.19
+   * - ``link_grant_valid``
+     - input
+     - 7.20
+     - -0.34
+     - 1.35, -0.34
+   * - ``link_grant_addr``
+     - input
+     - 7.20
+     - -0.19
+     - 2.41, -0.19
+   * - ``link_exhausted``
+     - input
+     - 7.20
+     - -0.38
+     - 1.20, -0.38
+   * - ``link_done``
+     - input
+     - 7.20
+     - -0.23
+     - 0.87, -0.23
    * - ``record_valid``
      - output
      - 7.20
      - 0.00
-     - 5.54, 0.00
+     - 5.96, 0.28
    * - ``record_data``
      - output
      - 7.20
-     - -0.09
-     - 3.52, -0.09
+     - 0.00
+     - 3.57, 0.23
    * - ``record_almost_full``
      - input
      - 7.20
-     - 0.00
-     - 1.80, 0.25
+     - -0.21
+     - 1.03, -0.21
    * - ``status_*``
      - output
      - 7.20
      - 0.00
-     - 4.59, 0.00
+     - 4.98, 0.31
 
 Two kinds of port tighten. ``cmd_ready`` goes through the broadcast's AND of
 the four lanes' ready flags and the store's read enable, and the top needs
-9.11 ns of the period for it, so the lane must drive it within 2.53 ns of
-its clock. The link, record and state outputs that feed a register right at
-the lane's edge see the top's capture clock up to 0.12 ns after the lane's
-mean, so the lane holds them that much longer at the fast corner. Shift
-takes the same figures at 40 ns, because they are counted from the clock
-edge on both sides. The budget file is generated again whenever the top is
-routed anew.
+8.67 ns of the period for it, so the lane must drive it within 2.97 ns of
+its clock. Most inputs reach the lane's pin before the lane's mean register
+clock, up to 0.56 ns before it for ``state_read_data`` at the fast corner,
+because the top's launching registers are clocked earlier than the lane's
+(the lane adds its own insertion delay behind its clock pin). The lane holds
+those inputs back by that much. The first budgets, taken from
+``binner_route_1``, allowed 9.11 ns for ``cmd_ready`` and no early input, and
+the lane built against them met flat timing on the final top with hold
++0.066 ns at ff. Shift takes the same figures at 40 ns, because they are
+counted from the clock edge on both sides. The budget file is generated again
+whenever the top is routed anew.
 
 .. list-table:: Paths of the bank read-modify-write
    :header-rows: 1

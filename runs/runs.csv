@@ -45,3 +45,16 @@ binner_eco_5,2026-12-23,binner,ECO with antenna repair on routed wires (18 delay
 signoff_lane_4,2026-12-23,lane,signoff run OPEN (mutants 25/30) in the steps of make signoff at 57c571f,0.278,,0.044,0,0,189056,
 signoff_binner_4,2026-12-23,binner,signoff run OPEN (levels only: the lane is open); 29 checks pass incl. DRC LVS antenna,0.163,0.000,0.058,0,0,370280,26426 synthesized
 own_checks_4,2026-12-23,both,own checks: flat timing met in 3 modes at ss and ff (+0.163/+0.066); scan and shift pass; IR 0.68% top; skew over (lane 265 top 714 flat 931 ps at ss),0.163,0.000,0.066,,,,
+rebuild_1,2026-12-23,both,make signoff from an empty build folder at fe8c622: lane top and ECO built from the sources in 77 min on 8 threads; same areas and slacks as lane_route_3 and binner_eco_5,0.163,0.000,0.058,0,0,370280,
+lane_clock_trial_3,2026-12-23,lane,trial: leaf sizing in place of branch balancing (runs/trials); skew 176 ps ss / 65 ps ff (was 265/87); setup +0.171 (was +0.278); not adopted,0.171,,0.039,0,0,,
+signoff_lane_5,2026-12-23,lane,SIGNOFF PASS in make signoff at fe8c622; mutants 28/30 with the lane testbench (25/30 by the top's bench alone),0.278,,0.044,0,0,189056,
+signoff_binner_5,2026-12-24,binner,SIGNOFF PASS in make signoff at fe8c622; 30 checks pass incl. levels DRC LVS antenna,0.163,0.000,0.058,0,0,370280,26426 synthesized
+own_checks_5,2026-12-24,both,own checks in make signoff at fe8c622: all pass but skew (lane 265 top 714 flat 931 ps at ss); flat timing +0.163/+0.066; IR 0.71% both,0.163,0.000,0.066,,,,
+lane_route_4,2026-12-24,lane,final against the budgets derived from binner_route_3 (commit d29a596),0.160,0.000,0.048,0,0,189194,23206
+binner_route_4,2026-12-24,binner,final on lane_route_4's views (global route setup +0.015; before ECO -0.052),-0.052,,0.038,0,0,,
+binner_eco_6,2026-12-24,binner,ECO on binner_route_4 (11 delay cells; 58 resized; 89 nets rerouted; 2 diodes),0.244,0.000,0.070,,0,371675,
+signoff_lane_6,2026-12-24,lane,SIGNOFF PASS in make signoff at d29a596; mutants 28/30 with the lane testbench (25/30 by the top's bench alone),0.160,,0.048,0,0,189194,
+signoff_binner_6,2026-12-24,binner,SIGNOFF PASS in make signoff at d29a596; 30 checks pass incl. levels DRC LVS antenna,0.244,0.000,0.070,0,0,371675,26426 synthesized
+own_checks_6,2026-12-24,both,own checks in make signoff at d29a596: all pass but skew (lane 270 top 689 flat 1040 ps at ss; flat 307 at ff); flat timing +0.244/+0.052; IR 0.54% both,0.244,0.000,0.052,,,,
+view_match_1,2026-12-24,both,lane views against flat timing through lane ports on binner_route_4: FAIL 46 of 60 rows over 25 ps (up to +0.350 ns at ss),,,,,,,
+signoff_lane_release_1,2026-12-24,lane,signoff --release at fe8c622: FAIL mutants only (25/30 by the top's bench; extra bench not counted at a release),0.278,,0.044,0,0,189056,

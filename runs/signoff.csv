@@ -1,30 +1,30 @@
 name,figure,value
 binner,bench_cycles,4754
 binner,bench_tiles_per_kcycle,3965
-binner,cell_area_um2,370280
+binner,cell_area_um2,371675
 binner,core_area_um2,6.32302e+06
 binner,die_area_um2,6.48e+06
-binner,excepted_endpoints,248
+binner,excepted_endpoints,244
 binner,exceptions,10
-binner,hold_slack_ns,0.058127
+binner,hold_slack_ns,0.07016
 binner,max_delays_ns,12
 binner,period_ns,12
-binner,power_mw,192.309
-binner,setup_slack_ns,0.162935
+binner,power_mw,190.346
+binner,setup_slack_ns,0.24397
 binner,synth_cells,26426
-binner,timed_endpoints,62837
-binner,wire_length_um,2.35569e+06
+binner,timed_endpoints,62835
+binner,wire_length_um,2.35062e+06
 lane,bench_cycles,4754
 lane,bench_tiles_per_kcycle,3965
-lane,cell_area_um2,189056
+lane,cell_area_um2,189194
 lane,core_area_um2,364912
 lane,die_area_um2,373558
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.043937
+lane,hold_slack_ns,0.048493
 lane,period_ns,12
-lane,power_mw,17.4833
-lane,setup_slack_ns,0.278479
+lane,power_mw,17.0372
+lane,setup_slack_ns,0.160112
 lane,synth_cells,21405
 lane,timed_endpoints,25163
-lane,wire_length_um,674946
+lane,wire_length_um,663741
