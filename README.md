@@ -110,7 +110,7 @@ checks on both levels (the lane's with its own testbench as well), the four-stat
 through global placement with the floorplan and scan checks, the scan shift
 through every lane chain, `signoff run --early` on the placed lane and on the
 synthesized top, and the bad inputs of the shift test and the skew script
-(47 minutes on 15 cores for commit `079b74e`, beside a top ECO and a sign-off run).
+(27 minutes on 15 cores for commit `4d4bf4d`, beside a five-minute hand-off collection).
 
 `make signoff` builds both levels to GDS from a clean checkout (the top on
 the routed lane's views), runs `signoff run` on each level and then
