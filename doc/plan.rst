@@ -872,15 +872,13 @@ the two pools' capture registers. Its longest path runs from ``pool0``'s
 capture register at the west end to the pins in the east, about 2.5 mm, and
 it must be buffered on met4 and met5 to fit in 5.04 ns.
 
-The budget file stands as derived from ``binner_route_1``. Derived again
-from the final top (``binner_route_3`` with its ECO, sign-off parasitics) the
-latest arrivals still fit the specification's shares, but ``cmd_ready``
-tightens from 9.11 to 8.67 ns, and the earliest arrivals of inputs fall
-below the lane's mean clock arrival, to -0.56 ns on ``state_read_data``,
--0.45 ns on ``cmd_data`` and -0.38 ns on ``link_exhausted`` in ``func``. The
-lane has not been rebuilt against those figures. Flat timing across the two
-final netlists meets in every mode and corner (hold +0.066 ns at ff), so the
-lane as built meets them, but its own constraints do not yet say so.
+The budget file is the one derived from ``binner_route_3`` with its ECO
+(table above), and the lane of ``lane_route_4`` is built against it. Derived
+once more from the top built on that lane (``binner_route_4``), ``cmd_ready``
+loosens to 8.85 ns and the earliest input arrivals move up to 0.18 ns earlier
+(-0.67 ns on ``state_read_data``, -0.41 ns on ``link_done``), so the loop has
+not settled. Flat timing across the two final netlists meets in every mode
+and corner (hold +0.052 ns at ff) with the lane as built.
 
 Throughput
 ----------
