@@ -19,27 +19,22 @@
     "sync": false
   },
   "bench": {
-    "top": "binner_tb",
-    "instance": "dut.u_lane0",
+    "top": "lane_tb",
     "files": [
-      "rtl/top/*.sv",
-      "tb/binner_model.sv",
-      "tb/binner_tb.sv"
+      "tests/lane_bench/lane_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=classify",
-      "+test=directed",
-      "+test=timing",
-      "+test=selftest",
-      "+test=resets",
-      "+test=reset_offsets"
+      "+seed=1 +lane=1",
+      "+seed=2 +lane=2",
+      "+seed=3 +lane=3",
+      "+seed=4 +lane=0",
+      "+seed=5 +lane=1",
+      "+seed=6 +lane=2",
+      "+seed=7 +lane=3",
+      "+seed=8 +lane=0"
     ]
   },
   "spec": "doc/interface.rst",

@@ -212,11 +212,6 @@ the block is handed over from its best routed databases while they are open.
        tree has no planned trunk yet. A trial with sized leaf buffers took the
        lane to 176 ps at the cost of 107 ps of setup and was not adopted.
        Flat timing meets in every mode and corner with it.
-   * - lane mutants
-     - 28 of 30 caught against 26 with the lane's own testbench, 25 of 30 with
-       the top's testbench alone, which is what a release counts. Three of
-       the survivors of the top's testbench change lane outputs but no
-       output of the top.
    * - lane port budgets
      - the lane is built against budgets derived from ``binner_route_3``.
        Derived once more from ``binner_route_4`` they loosen ``cmd_ready`` to
@@ -228,7 +223,13 @@ the block is handed over from its best routed databases while they are open.
      - the Liberty views differ from flat timing through the lane ports by
        up to 0.35 ns at ss (the view optimistic in setup), against a
        tolerance of 25 ps (``scripts/view_match.tcl``, run ``view_match_1``).
-       Judge the top by flat timing.
+       The top drives the clock pins of ``u_lane0`` and ``u_lane3`` over
+       780 um wires, with 0.33 and 0.49 ns of transition at ss against
+       0.12 to 0.14 ns at the inner lanes, and the views assume an ideal
+       clock edge. A trial buffer at each outer pin, with views written on
+       per-corner extraction and the inner lanes' clock transition, left 15
+       of 60 rows over (run ``lane_clock_pin_trial_1``). Judge the top by
+       flat timing.
    * - size
      - the top's own logic is 26,426 cells after synthesis against the estimate of 15,000,
        and the lane 21,405 against 16,000

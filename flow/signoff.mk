@@ -6,11 +6,14 @@ signoff-build:
 	$(MAKE) lane-final
 	$(MAKE) LANE_VIEW_STAGE=final binner-eco
 
+# SIGNOFF_FLAGS=--release applies the release bars at both levels
+SIGNOFF_FLAGS ?=
+
 signoff-lane:
-	signoff run signoff/lane.toml -j $(SIGNOFF_CORES) --record
+	signoff run signoff/lane.toml -j $(SIGNOFF_CORES) --record $(SIGNOFF_FLAGS)
 
 signoff-binner:
-	signoff run signoff/binner.toml -j $(SIGNOFF_CORES) --record
+	signoff run signoff/binner.toml -j $(SIGNOFF_CORES) --record $(SIGNOFF_FLAGS)
 
 own-checks:
 	sh scripts/own_checks.sh

@@ -58,3 +58,9 @@ signoff_binner_6,2026-12-24,binner,SIGNOFF PASS in make signoff at d29a596; 30 c
 own_checks_6,2026-12-24,both,own checks in make signoff at d29a596: all pass but skew (lane 270 top 689 flat 1040 ps at ss; flat 307 at ff); flat timing +0.244/+0.052; IR 0.54% both,0.244,0.000,0.052,,,,
 view_match_1,2026-12-24,both,lane views against flat timing through lane ports on binner_route_4: FAIL 46 of 60 rows over 25 ps (up to +0.350 ns at ss),,,,,,,
 signoff_lane_release_1,2026-12-24,lane,signoff --release at fe8c622: FAIL mutants only (25/30 by the top's bench; extra bench not counted at a release),0.278,,0.044,0,0,189056,
+mutants_lane_alone_1,2026-12-24,lane,signoff --only mutants with the first lane testbench as the only bench: 18/30 and 11/20 (bars 26/30 and 14/20),,,,,,,
+mutants_lane_alone_2,2026-12-24,lane,signoff --only mutants with the new lane testbench alone: 28/30 and 18/20; lines and branches 100%,,,,,,,
+mutants_lane_3,2026-12-24,lane,signoff --only design bench coverage mutants gatesim with the new lane testbench and the top's as extra bench: 28/30 and 18/20; gatesim 16/16,,,,,,,
+signoff_lane_release_2,2026-12-24,lane,signoff --release on lane_route_4 with the new lane testbench: every check passes but record (two bench figures of the top's workload left in signoff.csv; removed); mutants 28/30 and 17/20,0.160,,0.048,0,0,189194,
+signoff_binner_release_1,2026-12-24,binner,signoff --release on binner_route_4 with its ECO: SIGNOFF PASS (31 checks),0.244,,0.070,0,0,371675,
+lane_clock_pin_trial_1,2026-12-24,binner,trial: clkbuf_16 at the clk pins of u_lane0 and u_lane3 on a copy of the routed top and lane views on per-corner extraction with a clock transition: view_match 15/60 rows over (46 before); flat skew 977/281 ps (1040/307); not adopted,0.239,,0.064,,0,,

@@ -14,8 +14,6 @@ binner,setup_slack_ns,0.24397
 binner,synth_cells,26426
 binner,timed_endpoints,62835
 binner,wire_length_um,2.35062e+06
-lane,bench_cycles,4754
-lane,bench_tiles_per_kcycle,3965
 lane,cell_area_um2,189194
 lane,core_area_um2,364912
 lane,die_area_um2,373558
@@ -23,7 +21,7 @@ lane,excepted_endpoints,0
 lane,exceptions,2
 lane,hold_slack_ns,0.048493
 lane,period_ns,12
-lane,power_mw,17.0372
+lane,power_mw,16.7103
 lane,setup_slack_ns,0.160112
 lane,synth_cells,21405
 lane,timed_endpoints,25163

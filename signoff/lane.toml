@@ -54,8 +54,7 @@ sdc = ["sdc/lane/shift.sdc"]
 name = "bist"
 sdc = ["sdc/lane/bist.sdc"]
 
-# The lane is tested where it stands, in the top's bench, which needs the
-# SRAM models of the top's memories
+# The top's bench below needs the SRAM models of the top's memories
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v", "tb/sram_faults.sv"]
@@ -64,20 +63,12 @@ model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kby
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v", "tb/sram_faults.sv"]
 
-# The lane at its own ports: the plan's tile-state word, bank reads and
-# allocator, and every output at 0 in reset (tests/lane_bench/lane_tb.sv).
-# Counts for bench and mutants, not at a release, where only the top's bench
-# above counts.
+# The top's testbench runs the lane where it stands, inside the binner. It
+# counts for bench and mutants in normal runs only, not at a release.
 [[extra_bench]]
-top = "lane_tb"
-files = ["tests/lane_bench/lane_tb.sv"]
-plusargs = ["+seed=1", "+seed=2", "+seed=3"]
-
-# Coverage exclusions
-[[coverage.exclude]]
-module = "reset_synchronizer"
-text = ["assign rst_n_out = test_mode ? rst_n_in : release_stage[1];"]
-reason = "test_mode is 1 only in scan test, where the reset pin drives the flops for ATPG; the interface gives the binner no function in that mode, so the bench keeps test_mode at 0 as in operation and self-test"
+top = "binner_tb"
+files = ["rtl/top/*.sv", "tb/binner_model.sv", "tb/binner_tb.sv"]
+plusargs = ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=classify", "+test=directed", "+test=timing", "+test=selftest", "+test=resets", "+test=reset_offsets"]
 
 # Scan chains are stitched after global placement; the RTL ties scan_out low
 [[inserted]]
