@@ -15,9 +15,9 @@ registers, self-test and resets are specified in *Bentong-BIN interface*, the
 floorplan and budgets in *Bentong-BIN implementation plan*, and the scan and
 self-test for the test group in *Bentong-BIN scan and self-test*.
 
-The sign-off command passes both levels (``signoff_lane_6``,
-``signoff_binner_6``), but not at a release, and the clock skew misses its
-budget (see Known limits and open items). The views and figures below come
+The sign-off command passes both levels under the release bars
+(``signoff_lane_7``, ``signoff_binner_7``, release 1.0), and the clock skew
+misses its budget (see Known limits and open items). The views and figures below come
 from the routed lane of run ``lane_route_4`` and the routed top of run
 ``binner_route_4`` after its ECO stage.
 Every figure that rests on the SRAMs' typical Liberty view is an estimate.
@@ -172,17 +172,17 @@ lane's clock pin plus the lane's own insertion delay.
      - tt_025C_1v80
      - ff_n40C_1v95
      - skew at ss
-   * - ``clk``, top, ``signoff_binner_6``
+   * - ``clk``, top, ``signoff_binner_7``
      - 4.731 ns
      - 2.599 ns
      - 1.708 ns
      - 689 ps
-   * - ``pclk``, top, ``signoff_binner_6``
+   * - ``pclk``, top, ``signoff_binner_7``
      - 1.572 ns
      - 0.870 ns
      - 0.578 ns
      - 62 ps
-   * - ``clk``, inside the lane, ``signoff_lane_6``
+   * - ``clk``, inside the lane, ``signoff_lane_7``
      - 2.382 ns
      - 1.317 ns
      - 0.870 ns
@@ -226,10 +226,14 @@ the block is handed over from its best routed databases while they are open.
        The top drives the clock pins of ``u_lane0`` and ``u_lane3`` over
        780 um wires, with 0.33 and 0.49 ns of transition at ss against
        0.12 to 0.14 ns at the inner lanes, and the views assume an ideal
-       clock edge. A trial buffer at each outer pin, with views written on
-       per-corner extraction and the inner lanes' clock transition, left 15
-       of 60 rows over (run ``lane_clock_pin_trial_1``). Judge the top by
-       flat timing.
+       clock edge. The views also lack the 5% OCV derates on their setup and
+       hold values, which ``write_timing_model`` leaves out, and assume a
+       ``buf_2`` edge at every input. A trial buffer at each outer pin, with
+       views on per-corner extraction whose input checks are tabled on the
+       input transition with the derates, left 3 of 60 rows over, all within
+       42 ps (runs ``lane_clock_pin_trial_1`` and ``view_match_2``). Judge
+       the top by flat timing, which reads each lane output net about 8 fF
+       short where the two SPEF files join.
    * - size
      - the top's own logic is 26,426 cells after synthesis against the estimate of 15,000,
        and the lane 21,405 against 16,000

@@ -202,11 +202,11 @@ register of its chain lengths, and the lane's own netlist is shifted by
      - result
    * - lane
      - routed lane (``6_final.odb``)
-     - ``lane_route_4``, own checks ``own_checks_6``
+     - ``lane_route_4``, own checks ``own_checks_7``
      - 4 chains of 753 to 754 registers shifted, pass
    * - binner
      - routed top after its ECO (``eco/6_final.odb``)
-     - ``binner_route_4`` and its ECO, own checks ``own_checks_6``
+     - ``binner_route_4`` and its ECO, own checks ``own_checks_7``
      - 24 chains of 751 to 754 registers shifted in 1,540 cycles, pass
 
 Memory self-test
@@ -461,7 +461,7 @@ all.
    * - run
      - worst drop, top
      - worst drop, lane
-   * - ``binner_route_4`` with its ECO, own checks ``own_checks_6``
+   * - ``binner_route_4`` with its ECO, own checks ``own_checks_7``
      - 0.52% on VSS (9.4 mV), 0.021% on VDD
      - 0.022% on VSS, 0.017% on VDD
 

@@ -64,3 +64,4 @@ mutants_lane_3,2026-12-24,lane,signoff --only design bench coverage mutants gate
 signoff_lane_release_2,2026-12-24,lane,signoff --release on lane_route_4 with the new lane testbench: every check passes but record (two bench figures of the top's workload left in signoff.csv; removed); mutants 28/30 and 17/20,0.160,,0.048,0,0,189194,
 signoff_binner_release_1,2026-12-24,binner,signoff --release on binner_route_4 with its ECO: SIGNOFF PASS (31 checks),0.244,,0.070,0,0,371675,
 lane_clock_pin_trial_1,2026-12-24,binner,trial: clkbuf_16 at the clk pins of u_lane0 and u_lane3 on a copy of the routed top and lane views on per-corner extraction with a clock transition: view_match 15/60 rows over (46 before); flat skew 977/281 ps (1040/307); not adopted,0.239,,0.064,,0,,
+view_match_2,2026-12-24,both,analysis of the rows left after lane_clock_pin_trial_1: write_timing_model drops the 5% OCV derates from input checks and the views carry the buf_2 input driver; trial views C (input checks tabled on transition with derates) 3 of 60 rows over on the buffered trial top (15 with views B); flat reference 8 fF short at lane output pins,,,,,,,

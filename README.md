@@ -59,7 +59,7 @@ typical Liberty view with a 10% derate and is an estimate.
 | self-test | March C- finds every fault that it can | 18 of 18 faults on port 0 and 15 of 15 on port 1 found, each on its own macro; a read-port address that holds the last word read is a known blind spot of March C- and is run as such | bench runs `test=selftest_fault` |
 | mutants | 26 of 30 and 14 of 20 | top 27 of 30 and 17 of 20; lane 28 of 30 and 18 of 20 by its own testbench alone, which is what a release counts | signoff_binner_7, signoff_lane_7 |
 | four-state reset | no control output unknown | pass | `tests/reset_xcheck/run.sh` in own_checks_7 |
-| lane views against flat timing | (own target) 25 ps through every lane port group | 46 of 60 rows over, up to 0.35 ns at ss | `scripts/view_match.tcl`, view_match_1 |
+| lane views against flat timing | (own target) 25 ps through every lane port group | 46 of 60 rows over, up to 0.35 ns at ss (miss); 3 of 60 in a trial not adopted | `scripts/view_match.tcl`, view_match_1, view_match_2 |
 | power in the workload | (no limit) | lane 16.7 mW with the activity of its own testbench; top 190.3 mW in the workload with four lanes and 4 mW per SRAM (estimate) | signoff_lane_7, signoff_binner_7 |
 
 ## What is closed and what is open
@@ -84,14 +84,20 @@ Open, each with its figure and cause in `signoff/pending` or its run record:
   planned trunk is not built) and 1,040 ps flat at ss and 307 ps at ff. Flat
   timing meets in spite of it.
 - The lane's timing views differ from flat timing through the lane ports by
-  up to 0.35 ns (runs/view_match_1.rst). The top drives the outer lanes'
-  clock pins over 780 um wires (0.33 and 0.49 ns transition at ss, against
-  0.12 to 0.14 ns at the inner lanes), and the views assume an ideal clock
-  edge and come from the flow's extraction. A trial that buffered the outer
-  pins and wrote the views on per-corner extraction with the inner lanes'
-  clock transition brought this to 15 of 60 rows over and the flat skew at
-  ff to 281 ps (runs/lane_clock_pin_trial_1.rst). It changes the views that
-  the top is built on and is not in 1.0.
+  up to 0.35 ns (runs/view_match_1.rst). Three causes were found. The top
+  drives the outer lanes' clock pins over 780 um wires (0.33 and 0.49 ns
+  transition at ss, against 0.12 to 0.14 ns at the inner lanes);
+  `write_timing_model` leaves the 5% OCV derates out of the views' setup
+  and hold values; and the views carry the lane SDC's `buf_2` input driver
+  where the top delivers up to 0.49 ns edges. A trial with the outer pins
+  buffered and views whose input checks are tabled on the input transition
+  with the derates left 3 of 60 rows over, all within 42 ps, and brought the
+  flat skew at ff to 281 ps (runs/lane_clock_pin_trial_1.rst,
+  runs/view_match_2.rst). It changes the views that the top is built on and
+  is not in 1.0.
+- Flat timing (`scripts/flat_timing.tcl`) joins each lane's SPEF to the top's
+  at the lane output pins about 8 fF short, so it is a few picoseconds
+  optimistic on paths out of a lane (runs/view_match_2.rst).
 - The port budget loop has not settled: derived again from binner_route_4,
   the earliest lane inputs move up to 0.18 ns earlier. Flat hold meets with
   the lane as built.
