@@ -6,14 +6,16 @@ signoff-build:
 	$(MAKE) lane-final
 	$(MAKE) LANE_VIEW_STAGE=final binner-eco
 
-# SIGNOFF_FLAGS=--release applies the release bars at both levels
-SIGNOFF_FLAGS ?=
+# Each run writes its figures to runs/signoff.csv. SIGNOFF_FLAGS=--release
+# applies the release bars at both levels, and then the figures are compared
+# with that record instead, since the command takes no --record in a release.
+SIGNOFF_FLAGS ?= --record
 
 signoff-lane:
-	signoff run signoff/lane.toml -j $(SIGNOFF_CORES) --record $(SIGNOFF_FLAGS)
+	signoff run signoff/lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-binner:
-	signoff run signoff/binner.toml -j $(SIGNOFF_CORES) --record $(SIGNOFF_FLAGS)
+	signoff run signoff/binner.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 own-checks:
 	sh scripts/own_checks.sh
