@@ -65,3 +65,8 @@ signoff_lane_release_2,2026-12-24,lane,signoff --release on lane_route_4 with th
 signoff_binner_release_1,2026-12-24,binner,signoff --release on binner_route_4 with its ECO: SIGNOFF PASS (31 checks),0.244,,0.070,0,0,371675,
 lane_clock_pin_trial_1,2026-12-24,binner,trial: clkbuf_16 at the clk pins of u_lane0 and u_lane3 on a copy of the routed top and lane views on per-corner extraction with a clock transition: view_match 15/60 rows over (46 before); flat skew 977/281 ps (1040/307); not adopted,0.239,,0.064,,0,,
 view_match_2,2026-12-24,both,analysis of the rows left after lane_clock_pin_trial_1: write_timing_model drops the 5% OCV derates from input checks and the views carry the buf_2 input driver; trial views C (input checks tabled on transition with derates) 3 of 60 rows over on the buffered trial top (15 with views B); flat reference 8 fF short at lane output pins,,,,,,,
+release_1,2026-12-24,both,make signoff SIGNOFF_FLAGS=--release on a clean checkout of 865d0f3 with an empty build folder: both levels built in 80 min (databases bit-identical to lane_route_4 and binner_route_4 with its ECO); sign-off stopped at once (--record refused in a release),,,,,,,
+signoff_lane_7,2026-12-24,lane,signoff --release in release_2 at 1b5e768: SIGNOFF PASS (29 checks); mutants 28/30 and 18/20 by the lane testbench alone,0.160,,0.048,0,0,189194,21405 synthesized
+signoff_binner_7,2026-12-24,binner,signoff --release in release_2 at 1b5e768: SIGNOFF PASS (31 checks incl. levels DRC LVS antenna); mutants 27/30 and 17/20,0.244,0.000,0.070,0,0,371675,26426 synthesized
+own_checks_7,2026-12-24,both,own checks in release_2 at 1b5e768: all pass but skew (lane 270 top 689 flat 1040 ps at ss; flat 307 at ff); flat timing +0.244/+0.052; IR 0.54% both,0.244,0.000,0.052,,,,
+release_2,2026-12-24,both,make signoff SIGNOFF_FLAGS=--release on a clean checkout of 1b5e768 in the build folder of release_1 (every stage up to date): SIGNOFF PASS at both levels under the release bars; own checks fail on skew only,,,,,,,

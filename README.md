@@ -14,13 +14,19 @@ over APB, and scan. It is implemented in sky130hd with OpenROAD-flow-scripts.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its figures below come from one run
-of `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit
-with an empty build folder (run release_1): it built both levels from the
-sources, ran `signoff run --release` on the lane and on the top, and then the
-project's own checks. Both levels pass under the release bars (signoff_lane_7,
-signoff_binner_7). The build reproduced the final databases of lane_route_4
-and binner_route_4 with its ECO exactly.
+Release 1.0 is the commit tagged `v1.0`. Its figures come from the release
+run on commit `1b5e768`, whose RTL, benches, constraints and flow are those of
+v1.0; the commits after it change only README, doc/ and runs/. The build was
+made by `make signoff` on a clean checkout of `865d0f3` with an empty build
+folder (run release_1, 80 minutes). Its sign-off step stopped at once,
+because the sign-off command takes no `--record` in a release, and
+`1b5e768` corrects that in `flow/signoff.mk` alone. `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of `1b5e768` then found every
+flow stage up to date in that folder by the content of its inputs, and ran
+`signoff run --release` on the lane and on the top and the project's own
+checks (run release_2: signoff_lane_7, signoff_binner_7, own_checks_7).
+Both levels pass under the release bars. The routed databases are
+bit-identical to those of lane_route_4 and binner_route_4 with its ECO.
 
 1.0 contains the RTL, testbenches and reference model, the constraints of
 both levels in all three modes, the flow with its hook and ECO scripts, the
@@ -60,12 +66,12 @@ typical Liberty view with a 10% derate and is an estimate.
 | mutants | 26 of 30 and 14 of 20 | top 27 of 30 and 17 of 20; lane 28 of 30 and 18 of 20 by its own testbench alone, which is what a release counts | signoff_binner_7, signoff_lane_7 |
 | four-state reset | no control output unknown | pass | `tests/reset_xcheck/run.sh` in own_checks_7 |
 | lane views against flat timing | (own target) 25 ps through every lane port group | 46 of 60 rows over, up to 0.35 ns at ss (miss); 3 of 60 in a trial not adopted | `scripts/view_match.tcl`, view_match_1, view_match_2 |
-| power in the workload | (no limit) | lane 16.7 mW with the activity of its own testbench; top 190.3 mW in the workload with four lanes and 4 mW per SRAM (estimate) | signoff_lane_7, signoff_binner_7 |
+| power in the workload | (no limit) | lane 16.7 mW with the activity of its own testbench; top 189.0 mW in the workload with four lanes and 4 mW per SRAM (estimate) | signoff_lane_7, signoff_binner_7 |
 
 ## What is closed and what is open
 
-Closed: both levels pass the sign-off command under the release bars, with
-setup, hold, slew, capacitance, clock pin slew, antennas, DRC and LVS clean,
+Closed: both levels pass the sign-off command under the release bars
+(runs/release_1.rst), with setup, hold, slew, capacitance, clock pin slew, antennas, DRC and LVS clean,
 and flat timing across both levels meets in all three modes at ss and ff.
 The lane's sign-off bench is now its own testbench
 (`tests/lane_bench/lane_tb.sv`), which alone catches 28 of 30 lane mutants,
@@ -129,16 +135,18 @@ checks on both levels (the lane's with its own testbench and the top's), the
 four-state reset check and its bad input, the lane through global placement with the floorplan and scan checks, the scan shift
 through every lane chain, `signoff run --early` on the placed lane and on the
 synthesized top, and the bad inputs of the shift test and the skew script
-(27 minutes on 15 cores for commit `4d4bf4d`, beside a five-minute hand-off collection).
+(27 minutes on 15 cores for commit `4d4bf4d`, and 40 minutes for `865d0f3` with four sign-off cores beside a full build).
 
 `make signoff` builds both levels to GDS from a clean checkout (the top on
 the routed lane's views), runs `signoff run` on each level and then
 `scripts/own_checks.sh`, the project's own checks: floorplan and scan targets,
 scan shift through every chain, the four-state reset check, clock skew per
 level and flat, flat timing across both levels in all three modes, IR drop
-with every SRAM marching, and the lane's utilization. It takes about two and
-a half hours from an empty build folder. `make signoff
-SIGNOFF_FLAGS=--release` applies the release bars at both levels.
+with every SRAM marching, and the lane's utilization. From an empty build
+folder it takes about two hours: 80 minutes of build and 35 of sign-off and
+own checks in release_1 and release_2. It exits with status 1 while the skew
+checks fail. `make signoff SIGNOFF_FLAGS=--release` applies the release bars
+at both levels.
 `make handoff` collects the GDS, netlists, SPEF, lane LEF and Liberty and the
 constraints under `build/handoff`. `scripts/view_match.tcl` compares the
 lane's timing views with flat timing through every lane port group after a
