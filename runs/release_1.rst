@@ -55,5 +55,10 @@ lane's power, now from its own testbench's activity (16.71 mW), and the top's
 (189.04 mW against 190.35 mW). The excerpts under ``runs/`` made again by
 ``scripts/run_excerpts.sh`` from this run came out unchanged.
 
+``make handoff-collect`` on a clean checkout of ``1b5e768`` in the same build
+folder then collected every hand-off file, with the manifest naming the
+sign-off verdicts of these runs (PASS at both levels) and no changed file in
+rtl, sdc, flow or scripts.
+
 Not run in this release: ``scripts/view_match.tcl`` (run by hand, last result
-in ``view_match_1``) and ``make handoff-collect``.
+in ``view_match_1``).
