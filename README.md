@@ -99,8 +99,11 @@ Open, each with its figure and cause in `signoff/pending` or its run record:
   buffered and views whose input checks are tabled on the input transition
   with the derates left 3 of 60 rows over, all within 42 ps, and brought the
   flat skew at ff to 281 ps (runs/lane_clock_pin_trial_1.rst,
-  runs/view_match_2.rst). It changes the views that the top is built on and
-  is not in 1.0.
+  runs/view_match_2.rst). Built into the flow and the top rebuilt on it
+  (runs/binner_dev_1.rst), it left 3 of 60 rows over (within 40 ps), the flat
+  skew at 795 and 257 ps and sign-off slack unchanged, but the top's own skew
+  and its port skew grew; it is kept as a patch under runs/trials and is not
+  in 1.0.
 - Flat timing (`scripts/flat_timing.tcl`) joins each lane's SPEF to the top's
   at the lane output pins about 8 fF short, so it is a few picoseconds
   optimistic on paths out of a lane (runs/view_match_2.rst).
