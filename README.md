@@ -138,7 +138,7 @@ checks on both levels (the lane's with its own testbench and the top's), the
 four-state reset check and its bad input, the lane through global placement with the floorplan and scan checks, the scan shift
 through every lane chain, `signoff run --early` on the placed lane and on the
 synthesized top, and the bad inputs of the shift test and the skew script
-(27 minutes on 15 cores for commit `4d4bf4d`, and 40 minutes for `865d0f3` with four sign-off cores beside a full build).
+(25 minutes on 15 cores for commit `1b0eaf8`, and 40 minutes for `865d0f3` with four sign-off cores beside a full build).
 
 `make signoff` builds both levels to GDS from a clean checkout (the top on
 the routed lane's views), runs `signoff run` on each level and then
