@@ -112,4 +112,72 @@ foreach entry $::sram_clock_pins {
 }
 unset ::sram_clock_pins
 
+# Lane clock pins far from their drivers
+# The lane views assume the clk edge that a buffer beside the pin gives, as
+# the tree builder's delay buffers do for the inner lanes. The outer lanes
+# hung on 780 um level-1 wires in the final build and saw up to 0.49 ns at
+# ss, so every lane clk pin more than 50 um from its driver gets a clkbuf_16
+# of its own, just outside the lane on the pin's edge.
+# The pin moves above were made in the database behind the estimator's back,
+# and the resizer refuses to insert a buffer until the estimate is refreshed
+# (EST-0104).
+estimate_parasitics -placement
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set buffer_width [expr {[$buffer_master getWidth] / double($dbu)}]
+set buffer_height [expr {[$buffer_master getHeight] / double($dbu)}]
+set gap 8.0
+set lane_buffers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "lane"} continue
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    puts "[$inst getName]/clk has no driving cell, left alone"
+    continue
+  }
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set box [$driver getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+  if {$distance <= 50.0} {
+    puts [format "%s/clk %.0f um from %s" [$inst getName] $distance [[$driver getInst] getName]]
+    continue
+  }
+
+  # Outside the lane edge nearest to the pin
+  set box [$inst getBBox]
+  set edges [list \
+    left   [expr {$x - [$box xMin] / double($dbu)}] \
+    right  [expr {[$box xMax] / double($dbu) - $x}] \
+    bottom [expr {$y - [$box yMin] / double($dbu)}] \
+    top    [expr {[$box yMax] / double($dbu) - $y}]]
+  set side [lindex [lsort -real -stride 2 -index 1 $edges] 0]
+  switch $side {
+    left   { set location [list [expr {[$box xMin] / double($dbu) - $gap - $buffer_width}] [expr {$y - $buffer_height / 2}]] }
+    right  { set location [list [expr {[$box xMax] / double($dbu) + $gap}] [expr {$y - $buffer_height / 2}]] }
+    bottom { set location [list [expr {$x - $buffer_width / 2}] [expr {[$box yMin] / double($dbu) - $gap - $buffer_height}]] }
+    top    { set location [list [expr {$x - $buffer_width / 2}] [expr {[$box yMax] / double($dbu) + $gap}]] }
+  }
+  set name [$inst getName]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $name/clk \
+    -location $location -buffer_name ${name}_clock_buffer -net_name ${name}_clock
+  set new_net [[$inst findITerm clk] getNet]
+  $new_net setSigType CLOCK
+  lappend lane_buffers [[$new_net getFirstOutput] getInst]
+  puts [format "%s/clk %.0f um from %s, clkbuf_16 added on the %s edge" $name $distance [[$driver getInst] getName] $side]
+}
+if {[llength $lane_buffers]} {
+  detailed_placement
+  foreach buffer $lane_buffers {
+    lassign [$buffer getLocation] buffer_x buffer_y
+    puts [format "%s placed at %.2f %.2f" [$buffer getName] [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]]
+  }
+}
+puts "Lane clock pins given a buffer: [llength $lane_buffers]"
+
 source $::env(FLOW_SCRIPTS)/post_cts.tcl
