@@ -47,6 +47,7 @@ if {[env_or SKEW_WORKER ""] ne ""} {
   set mode $::env(SKEW_MODE)
   set corner $::env(SKEW_CORNER)
   cd $root
+  source $root/scripts/spef_join.tcl
 
   # Liberty
   read_liberty $pdk_root/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
@@ -78,11 +79,12 @@ if {[env_or SKEW_WORKER ""] ne ""} {
 
   set lanes [get_cells -quiet -filter "ref_name == lane" *]
   if {$spef_dir ne ""} {
-    read_spef $spef_dir/$corner.spef
     if {$level eq "flat"} {
-      foreach lane $lanes {
-        read_spef -path [get_full_name $lane] $::env(SKEW_LANE_SPEF_DIR)/$corner.spef
-      }
+      spef_join::read_lane_spef $spef_dir/$corner.spef $::env(SKEW_LANE_SPEF_DIR)/$corner.spef \
+        [lmap lane $lanes {get_full_name $lane}]
+      spef_join::check
+    } else {
+      read_spef $spef_dir/$corner.spef
     }
   } else {
     source $flow_home/platforms/sky130hd/setRC.tcl

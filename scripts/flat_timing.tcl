@@ -21,6 +21,7 @@ set top_results build/binner/results/sky130hd/binner/base
 set lane_results build/lane/results/sky130hd/lane/base
 set work [setting FLAT_WORK build/flat_timing]
 set script [info script]
+source [file join [file dirname $script] spef_join.tcl]
 set cell_libs [setting PDK_ROOT /opt/pdk]/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set sram_libs [setting FLAT_SRAM_LIBS {build/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lib build/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lib}]
 set lanes [setting FLAT_LANES {u_lane0 u_lane1 u_lane2 u_lane3}]
@@ -92,10 +93,7 @@ switch [setting FLAT_ROLE driver] {
       give_up "cells without a timing view: $unknown"
     }
 
-    read_spef $::env(FLAT_TOP_SPEF)
-    foreach lane $lanes {
-      read_spef -path $lane $::env(FLAT_LANE_SPEF)
-    }
+    spef_join::read_lane_spef $::env(FLAT_TOP_SPEF) $::env(FLAT_LANE_SPEF) $lanes
 
     # A driver without parasitics counts only when its net has a load: the
     # SRAMs' port 0 read data, which nothing reads, leaves 256 such nets
@@ -129,6 +127,7 @@ switch [setting FLAT_ROLE driver] {
     if {$::clock_tree_built} {
       set_propagated_clock [all_clocks]
     }
+    spef_join::check
 
     set report $work/${mode}_$corner
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 > $report.setup.rpt

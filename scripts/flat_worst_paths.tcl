@@ -33,13 +33,12 @@ foreach lib $libs { read_liberty $lib }
 read_verilog $lane/layout/final.v
 read_verilog $top/layout/final.v
 link_design binner
-read_spef $top/parasitics/$corner.spef
-foreach instance $lanes {
-  read_spef -path $instance $lane/parasitics/$corner.spef
-}
+source [file join [file dirname [info script]] spef_join.tcl]
+spef_join::read_lane_spef $top/parasitics/$corner.spef $lane/parasitics/$corner.spef $lanes
 set ::clock_tree_built 1
 read_sdc sdc/binner/$mode.sdc
 set_propagated_clock [all_clocks]
+spef_join::check
 
 puts "# flat $mode $corner, from $top and $lane (netlists and parasitics)"
 foreach {side label} {max setup min hold} {

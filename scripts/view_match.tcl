@@ -23,6 +23,7 @@ set views [setting VIEW_MATCH_VIEWS build/lane/views]
 set mode [setting VIEW_MATCH_MODE func]
 set work [setting VIEW_MATCH_WORK [file join [setting TMPDIR /tmp] view_match.[pid]]]
 set script [info script]
+source [file join [file dirname $script] spef_join.tcl]
 set pdk [setting PDK_ROOT /opt/pdk]
 set libs [list $pdk/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
   $pdk/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib]
@@ -79,11 +80,10 @@ if {[setting VIEW_MATCH_ROLE driver] eq "session"} {
     puts $channel [list view [get_name $library] [get_property $library filename]]
   }
 
-  read_spef [dict get $files top_spef]
   if {$level eq "flat"} {
-    foreach instance $lanes {
-      read_spef -path $instance [dict get $files lane_spef]
-    }
+    spef_join::read_lane_spef [dict get $files top_spef] [dict get $files lane_spef] $lanes
+  } else {
+    read_spef [dict get $files top_spef]
   }
 
   # Drivers with a load and no parasitics
@@ -110,6 +110,9 @@ if {[setting VIEW_MATCH_ROLE driver] eq "session"} {
   set ::clock_tree_built 1
   read_sdc [dict get $files sdc]
   set_propagated_clock [all_clocks]
+  if {$level eq "flat"} {
+    spef_join::check
+  }
 
   # Port budgets refer to the register nearest the mean clock arrival, which
   # differs between the levels because the flat mean counts the lanes' own
