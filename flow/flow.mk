@@ -112,7 +112,8 @@ ECO_FLAT := $(BUILD)/flat_eco
 eco_results := $(BUILD)/binner/results/sky130hd/binner/eco
 orfs_eco = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/binner/config.mk WORK_HOME=$(BUILD)/binner FLOW_VARIANT=eco
-eco_inputs = sha256sum flow/common.mk flow/binner/config.mk sdc/binner/*.sdc flow/scripts/eco.tcl scripts/flat_timing.tcl scripts/worst_paths.tcl
+eco_inputs = sha256sum flow/common.mk flow/binner/config.mk sdc/binner/*.sdc flow/scripts/eco.tcl flow/scripts/timing_netlist.tcl \
+  scripts/flat_timing.tcl scripts/spef_join.tcl scripts/worst_paths.tcl
 .PHONY: binner-eco
 binner-eco: binner-final
 	@key=$$( { cat $(BUILD)/binner/keys/final $(BUILD)/lane/keys/final; $(eco_inputs); } | sha256sum | cut -c1-16 ); \
@@ -125,7 +126,13 @@ binner-eco: binner-final
 	  mkdir -p $(eco_results) && \
 	  cp -r $(BUILD)/binner/objects/sky130hd/binner/base $(BUILD)/binner/objects/sky130hd/binner/eco && \
 	  for ext in odb sdc spef; do cp $(call results,binner)/6_final.$$ext $(eco_results)/eco_input.$$ext || exit 1; done && \
-	  { FLAT_SOURCE=final FLAT_WORK=$(ECO_FLAT) sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(eco_results)/flat_timing.log 2>&1; \
+	  mkdir -p $(ECO_FLAT) && \
+	  NETLIST_DB=$(call results,binner)/6_final.odb NETLIST_OUT=$(ECO_FLAT)/binner.v \
+	    openroad -exit -no_splash -no_init flow/scripts/timing_netlist.tcl > $(ECO_FLAT)/binner_netlist.log 2>&1 && \
+	  NETLIST_DB=$(call results,lane)/6_final.odb NETLIST_OUT=$(ECO_FLAT)/lane.v \
+	    openroad -exit -no_splash -no_init flow/scripts/timing_netlist.tcl > $(ECO_FLAT)/lane_netlist.log 2>&1 && \
+	  { FLAT_SOURCE=final FLAT_WORK=$(ECO_FLAT) FLAT_TOP_NETLIST=$(ECO_FLAT)/binner.v FLAT_LANE_NETLIST=$(ECO_FLAT)/lane.v \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(eco_results)/flat_timing.log 2>&1; \
 	    test $$(ls $(ECO_FLAT)/*.hold_endpoints | wc -l) -eq 6; } && \
 	  for mode in func shift bist; do for corner in ss_100C_1v60 ff_n40C_1v95; do \
 	    WP_LEVEL=binner WP_MODE=$$mode WP_CORNER=$$corner WP_NETLIST=$(call results,binner)/6_final.v \
