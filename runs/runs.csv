@@ -72,3 +72,6 @@ own_checks_7,2026-12-24,both,own checks in release_2 at 1b5e768: all pass but sk
 release_2,2026-12-24,both,make signoff SIGNOFF_FLAGS=--release on a clean checkout of 1b5e768 in the build folder of release_1 (every stage up to date): SIGNOFF PASS at both levels under the release bars; own checks fail on skew only,,,,,,,
 binner_dev_1,2026-12-24,binner,development top built on lane views with derated input checks tabled on transition and a clkbuf_16 at lane clk pins over 50 um from their driver (patch under runs/trials; not adopted): signoff all pass but record; view_match 3/60 over; flat skew 795/257 ps; top skew 795/243 ps; port skew 0.44 ns,0.248,,0.065,0,0,370035,
 view_match_3,2026-12-24,both,flat reference with the lane SPEF joined without losing port-node coupling (scripts/spef_join.tcl) on binner_dev_1's sign-off data: view_match 0 of 80 rows over 25 ps (3 before); flat timing unchanged +0.248/+0.056,0.248,,0.056,,,,
+binner_route_5,2026-12-24,binner,top from synthesis at fa449c2 on the corrected lane views with clkbuf_16 at the outer lane clk pins; ECO 4 delay cells and 79 resized; make signoff --record: SIGNOFF PASS at both levels; port skew 0.442 ns; top skew 795/243 ps,0.248,0.000,0.065,0,0,370035,26426 synthesized
+own_checks_8,2026-12-24,both,own checks on binner_route_5: all pass but skew (lane 270 top 795 flat 795 ps at ss; flat 257 at ff); flat timing +0.248/+0.056; IR 0.338% both,0.248,0.000,0.056,,,,
+view_match_4,2026-12-24,both,scripts/view_match.tcl by hand on binner_route_5 (ss and ff): 0 of 60 rows over 25 ps; largest -0.007 ns,,,,,,,

@@ -64,6 +64,13 @@ check flat_timing FLAT_SOURCE=final FLAT_WORK=build/flat_timing \
   "FLAT_LANE_SPEF=$signoff_lane/parasitics/{corner}.spef" \
   sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
+# The lane's timing views against the routed lane, through every lane port
+# group of the four copies, hierarchical against flat, at all three corners
+check view_match VIEW_MATCH_WORK=build/view_match \
+  "VIEW_MATCH_CORNERS=ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80" \
+  VIEW_MATCH_TOP=$signoff_top VIEW_MATCH_LANE=$signoff_lane VIEW_MATCH_VIEWS=build/lane/views \
+  sta -no_init -no_splash -exit scripts/view_match.tcl
+
 # IR drop with every SRAM marching, and the lane's utilization
 check ir_drop_bist IR_TOP_DB=$top_final/6_final.odb IR_LANE_DB=$lane/6_final.odb IR_WORK=build/ir_drop \
   openroad -no_init -no_splash -exit scripts/ir_drop.tcl
