@@ -16,10 +16,10 @@ floorplan and budgets in *Bentong-BIN implementation plan*, and the scan and
 self-test for the test group in *Bentong-BIN scan and self-test*.
 
 The sign-off command passes both levels under the release bars
-(``signoff_lane_7``, ``signoff_binner_7``, release 1.0), and the clock skew
-misses its budget (see Known limits and open items). The views and figures below come
-from the routed lane of run ``lane_route_4`` and the routed top of run
-``binner_route_4`` after its ECO stage.
+(``signoff_lane_9``, ``signoff_binner_9``, release 1.1), and the clock skew
+misses its budget (see Known limits and open items). The views and figures
+below come from the routed lane of run ``lane_route_4`` and the routed top of
+run ``binner_route_5`` after its ECO stage.
 Every figure that rests on the SRAMs' typical Liberty view is an estimate.
 
 Hand-off views
@@ -161,7 +161,9 @@ Clocks and resets
 channel between ``u_lane1`` and ``u_lane2``, and ``pclk`` at x = 1,583.6 um.
 The insertion delay below is the mean propagated clock arrival at the top's
 own registers in ``func``, and a lane register sees the top's arrival at the
-lane's clock pin plus the lane's own insertion delay.
+lane's clock pin plus the lane's own insertion delay. Figures at ss and ff
+are from the own checks of release 1.1 (``own_checks_9``) and those at tt
+from ``scripts/clock_skew.tcl`` run on the same databases.
 
 .. list-table::
    :header-rows: 1
@@ -172,21 +174,34 @@ lane's clock pin plus the lane's own insertion delay.
      - tt_025C_1v80
      - ff_n40C_1v95
      - skew at ss
-   * - ``clk``, top, ``signoff_binner_7``
-     - 4.731 ns
-     - 2.599 ns
-     - 1.708 ns
-     - 689 ps
-   * - ``pclk``, top, ``signoff_binner_7``
-     - 1.572 ns
-     - 0.870 ns
-     - 0.578 ns
-     - 62 ps
-   * - ``clk``, inside the lane, ``signoff_lane_7``
+   * - ``clk``, top
+     - 4.676 ns
+     - 2.574 ns
+     - 1.694 ns
+     - 795 ps
+   * - ``pclk``, top
+     - 1.533 ns
+     - 0.849 ns
+     - 0.560 ns
+     - 66 ps
+   * - ``clk`` at the four lane clock pins
+     - 2.733 to 2.795 ns
+     - 1.473 to 1.512 ns
+     - 0.961 to 0.986 ns
+     - 62 ps between pins
+   * - ``clk``, inside the lane
      - 2.382 ns
      - 1.317 ns
      - 0.870 ns
      - 270 ps
+
+The lane's timing views assume a clock transition at its ``clk`` pin of
+0.13 ns at ss, 0.08 ns at tt and 0.06 ns at ff. The top buffers every lane
+clock pin that is more than 50 um from its driver with a ``clkbuf_16`` just
+outside the lane. At ss the top delivers 0.123 ns at ``u_lane0``,
+``u_lane2`` and ``u_lane3`` and 0.145 ns at ``u_lane1``, whose slower edge
+the views leave out (a few picoseconds, within the 25 ps that the views are
+held to).
 
 In scan the tester holds ``test_mode`` at 1 and shifts 24 chains at 25 MHz
 on ``clk`` with ``scan_en`` at 1. In operation and self-test the chip ties
@@ -207,33 +222,33 @@ the block is handed over from its best routed databases while they are open.
    * - item
      - state
    * - clock skew
-     - 270 ps inside the lane at ss against 150 ps, 689 ps over the top's
-       own sinks against 300 ps, and 1,040 ps flat (307 ps at ff). The top's
-       tree has no planned trunk yet. A trial with sized leaf buffers took the
-       lane to 176 ps at the cost of 107 ps of setup and was not adopted.
-       Flat timing meets in every mode and corner with it.
+     - 270 ps inside the lane at ss against 150 ps, 795 ps over the top's
+       own sinks against 300 ps, and 795 ps flat (257 ps at ff). The top's
+       tree has no planned trunk yet, and its latest sink, the second
+       release stage of ``u_core_reset``, hangs on a leaf net of 0.38 pF
+       with a 0.59 ns transition at ss. A trial with sized leaf buffers took
+       the lane to 176 ps at the cost of 107 ps of setup and was not
+       adopted. Flat timing meets in every mode and corner with it.
    * - lane port budgets
      - the lane is built against budgets derived from ``binner_route_3``.
-       Derived once more from ``binner_route_4`` they loosen ``cmd_ready`` to
-       8.85 ns and move the earliest input arrivals by up to 0.18 ns earlier
-       (``link_done`` -0.41 ns, ``state_read_data`` -0.67 ns), so the loop
-       has not settled. Flat timing of both final netlists meets (hold
-       +0.052 ns at ff).
+       Derived again from ``binner_route_5`` they are looser on every port
+       (the earliest inputs 0.21 to 0.36 ns later, ``cmd_ready`` 9.86 ns
+       against 8.67 ns), so the lane as built covers the top as built (run
+       ``port_budgets_2``). A chip that moves the lanes' clock against the
+       top's must derive them again with ``scripts/port_budgets.sh``.
    * - lane timing views
-     - the Liberty views differ from flat timing through the lane ports by
-       up to 0.35 ns at ss (the view optimistic in setup), against a
-       tolerance of 25 ps (``scripts/view_match.tcl``, run ``view_match_1``).
-       The top drives the clock pins of ``u_lane0`` and ``u_lane3`` over
-       780 um wires, with 0.33 and 0.49 ns of transition at ss against
-       0.12 to 0.14 ns at the inner lanes, and the views assume an ideal
-       clock edge. The views also lack the 5% OCV derates on their setup and
-       hold values, which ``write_timing_model`` leaves out, and assume a
-       ``buf_2`` edge at every input. A trial buffer at each outer pin, with
-       views on per-corner extraction whose input checks are tabled on the
-       input transition with the derates, left 3 of 60 rows over, all within
-       42 ps (runs ``lane_clock_pin_trial_1`` and ``view_match_2``). Judge
-       the top by flat timing, which reads each lane output net about 8 fF
-       short where the two SPEF files join.
+     - the Liberty views agree with flat timing through every port group of
+       the four lane copies within 25 ps, in setup at ss and in hold at ss,
+       ff and tt (``scripts/view_match.tcl`` in ``own_checks_9``). They hold
+       for clock edges at the lane's ``clk`` pin no slower than the
+       transitions above.
+   * - supply grid above the lanes
+     - the VSS rail of the first cell row above the lanes has no via stacks
+       over the lanes, so its four 760 um spans are fed only at the lane
+       channels and the block's ends. It sets the top's worst VSS drop in
+       self-test, 5.7 mV (0.32%) against 2%, and would reach 2% at about
+       0.7 mA drawn near the middle of a span (0.39 mA now, run
+       ``ir_spot_1``).
    * - size
      - the top's own logic is 26,426 cells after synthesis against the estimate of 15,000,
        and the lane 21,405 against 16,000

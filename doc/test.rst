@@ -13,7 +13,7 @@ and supplies in *Bentong-BIN integration notes*.
 The chain lists, lockup latches, unscanned cells and self-test timings are
 generated from the routed databases and a bench run, and are delivered with
 the block (section Generated files). The figures below come from the routed
-lane and top of runs ``lane_route_4`` and ``binner_route_4`` (the top after its
+lane and top of runs ``lane_route_4`` and ``binner_route_5`` (the top after its
 ECO stage).
 
 Scan
@@ -123,7 +123,7 @@ Lockup latches
 
 In scan the APB registers are clocked through the test clock mux, well ahead
 of the core registers. The flow keeps all 74 registers on the APB clock tree
-together in chain 18, at positions 11 to 84, and puts a lockup latch (``sky130_fd_sc_hd__dlxtn_1``)
+together in chain 18, at positions 12 to 85, and puts a lockup latch (``sky130_fd_sc_hd__dlxtn_1``)
 at each crossing between the two trees. Each latch is open while the clock of
 the register before it is low, so the register after it still sees the old
 bit at the edge that launches the new one, however late its own clock comes.
@@ -136,11 +136,11 @@ bit at the edge that launches the new one, however late its own clock comes.
      - after
      - before
    * - ``scan_lockup_18_0``
-     - ``u_apb_registers/error_bits[1]`` (core tree)
-     - ``u_apb_registers/g_error_sync[1].u_error_sync/sync_stage[0]`` (APB tree)
+     - ``error_pop`` (core tree)
+     - ``u_apb_registers/u_ready_sync/sync_stage[1]`` (APB tree)
    * - ``scan_lockup_18_1``
-     - ``u_core_reset_pclk/release_stage[1]`` (APB tree)
-     - ``u_bist_controller/bist_done[0]`` (core tree)
+     - ``u_apb_registers/command_data[0]`` (APB tree)
+     - ``u_bist_controller/bist_done[4]`` (core tree)
 
 The latches hold no state of their own and add no shift cycle.
 
@@ -176,7 +176,7 @@ The macros' outputs are unknown to ATPG. 64 registers behind each macro
 capture them (the collar's port 1 capture register and the march engine's
 read register), 512 in all, and ATPG must mask them in capture or model the
 macros. They are listed in ``scan_macro_captures.csv``. These two counts are
-taken from the RTL, and the routed top of ``binner_route_4`` holds the same
+taken from the RTL, and the routed top of ``binner_route_5`` holds the same
 512.
 
 Shift simulation
@@ -202,11 +202,11 @@ register of its chain lengths, and the lane's own netlist is shifted by
      - result
    * - lane
      - routed lane (``6_final.odb``)
-     - ``lane_route_4``, own checks ``own_checks_7``
+     - ``lane_route_4``, own checks ``own_checks_9``
      - 4 chains of 753 to 754 registers shifted, pass
    * - binner
      - routed top after its ECO (``eco/6_final.odb``)
-     - ``binner_route_4`` and its ECO, own checks ``own_checks_7``
+     - ``binner_route_5`` and its ECO, own checks ``own_checks_9``
      - 24 chains of 751 to 754 registers shifted in 1,540 cycles, pass
 
 Memory self-test
@@ -461,8 +461,8 @@ all.
    * - run
      - worst drop, top
      - worst drop, lane
-   * - ``binner_route_4`` with its ECO, own checks ``own_checks_7``
-     - 0.52% on VSS (9.4 mV), 0.021% on VDD
+   * - ``binner_route_5`` with its ECO, own checks ``own_checks_9``
+     - 0.32% on VSS (5.7 mV), 0.027% on VDD
      - 0.022% on VSS, 0.017% on VDD
 
 Generated files

@@ -1,5 +1,5 @@
-Top built on corrected lane views with buffered lane clock pins (binner_dev_1, not adopted)
-=========================================================================================
+Top built on corrected lane views with buffered lane clock pins (binner_dev_1)
+==============================================================================
 
 This development build carries the two fixes of ``lane_clock_pin_trial_1`` and
 ``view_match_2`` into the flow, to see what they do when the top is built on
@@ -104,3 +104,7 @@ own skew and its port skew got worse through the reset synchronizer's late
 clock pin, the record check needs a run with ``--record``, and the release
 would need the full sequence again. Not run: lane sign-off, scan, shift, IR
 drop and the floorplan checks on this build.
+
+The change was adopted afterwards (commit ``b7bfef6``), once the remaining
+rows had been traced to the flat reference (``view_match_3``), and the top
+was built on it again in ``binner_route_5``.

@@ -1,5 +1,5 @@
 Top rebuilt on the corrected lane views and the lossless SPEF join (binner_route_5)
-==================================================================================
+===================================================================================
 
 The top was built again from synthesis on commit ``fa449c2``, which carries
 the lane views on OpenRCX parasitics with derated input checks tabled on

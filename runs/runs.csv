@@ -75,3 +75,10 @@ view_match_3,2026-12-24,both,flat reference with the lane SPEF joined without lo
 binner_route_5,2026-12-24,binner,top from synthesis at fa449c2 on the corrected lane views with clkbuf_16 at the outer lane clk pins; ECO 4 delay cells and 79 resized; make signoff --record: SIGNOFF PASS at both levels; port skew 0.442 ns; top skew 795/243 ps,0.248,0.000,0.065,0,0,370035,26426 synthesized
 own_checks_8,2026-12-24,both,own checks on binner_route_5: all pass but skew (lane 270 top 795 flat 795 ps at ss; flat 257 at ff); flat timing +0.248/+0.056; IR 0.338% both,0.248,0.000,0.056,,,,
 view_match_4,2026-12-24,both,scripts/view_match.tcl by hand on binner_route_5 (ss and ff): 0 of 60 rows over 25 ps; largest -0.007 ns,,,,,,,
+port_budgets_2,2026-12-24,both,scripts/port_budgets.sh on lane_route_4 and binner_route_5 into a scratch file: every lane port budget as built is at least as strict as the top delivers (earliest inputs 0.21 to 0.36 ns later; cmd_ready 9.86 against 8.67 ns); sdc/lane/budgets.tcl unchanged,,,,,,,
+ir_spot_1,2026-12-24,binner,analysis of the worst VSS drop spot (9.40 mV release 1.0; 5.68 mV binner_route_5): row 218 VGND rail above the lanes has no via stacks over the lanes (PDN halo stops the met4 straps 0.10 um into the rail); four 760 um spans fed at the channels; grid identical in both builds; fewer lane-pin buffers on the span in binner_route_5; fix not tried,,,,,,,
+binner_leaf_trial_1,2026-12-24,binner,trial on a copy of binner_route_5's routed top: the load of clkbuf_6_16__f_clk_regs 1115 um away (clkbuf_leaf_565) moved to a clone of the driver; top skew 795/243 to 633/187 ps at ss/ff; setup +0.248 to +0.246; no hold fail; sign-off not run,0.246,,0.065,,0,,
+release_3,2026-12-24,both,make signoff SIGNOFF_FLAGS=--release on a clean checkout of b63ef3f with an empty build folder (117 min): databases bit-identical to lane_route_4 and binner_route_5; SIGNOFF PASS at both levels under the release bars; own checks fail on skew only; view_match passes,,,,,,,
+signoff_lane_9,2026-12-24,lane,signoff --release in release_3 at b63ef3f: SIGNOFF PASS (29 checks incl. record); mutants 28/30 and 18/20,0.160,,0.048,0,0,189194,21405 synthesized
+signoff_binner_9,2026-12-24,binner,signoff --release in release_3 at b63ef3f: SIGNOFF PASS (31 checks incl. record levels DRC LVS antenna); port skew 0.442 ns; mutants 27/30 and 17/20,0.248,0.000,0.065,0,0,370035,26426 synthesized
+own_checks_9,2026-12-24,both,own checks in release_3 at b63ef3f: all pass but skew (lane 270 top 795 flat 795 ps at ss; flat 257 at ff); flat timing +0.248/+0.056; view_match 0/80 over 25 ps; IR 0.338% both,0.248,0.000,0.056,,,,
