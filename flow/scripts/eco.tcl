@@ -62,6 +62,65 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Tree buffers stretched to one far load
+# In binner_route_5 clkbuf_6_16__f_clk_regs fed four leaves under bank1 and
+# the reset synchronizers' leaf on the south edge, 1,115 um away. That run
+# made the net 0.38 pF, every leaf of the branch slewed 0.6 ns at ss and the
+# synchronizers' second stage came 0.44 ns after the mean arrival. Loads more
+# than 1,000 um from a tree buffer move to a clone of it beside it, on the
+# same parent net. Done here rather than at the tree stage, because a clone
+# there changed the placement that the routed stages inherit and this ECO
+# then found a pin without access.
+set far_distance [expr {1000 * [$block getDbUnitsPerMicron]}]
+set stretched {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set output [$net getFirstOutput]
+  if {$output eq "NULL"} continue
+  set driver [$output getInst]
+  if {![string match *clkbuf* [[$driver getMaster] getName]]} continue
+  set box [$output getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set far_loads {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_distance} {
+      lappend far_loads $iterm
+    }
+  }
+  if {[llength $far_loads] && [llength $far_loads] < $loads} {
+    lappend stretched [list $driver $net $far_loads $loads]
+  }
+}
+set clock_nets {}
+foreach entry $stretched {
+  lassign $entry driver net far_loads loads
+  set clone [odb::dbInst_create $block [$driver getMaster] [$driver getName]_far]
+  set clone_net [odb::dbNet_create $block [$net getName]_far]
+  $clone_net setSigType CLOCK
+  set parent [[$driver findITerm A] getNet]
+  [$clone findITerm A] connect $parent
+  [$clone findITerm X] connect $clone_net
+  foreach iterm $far_loads {
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  lassign [$driver getLocation] x y
+  $clone setLocation $x [expr {$y - [[$driver getMaster] getHeight]}]
+  $clone setPlacementStatus PLACED
+  lappend clock_nets $net $parent
+  puts [format "ECO: %s cloned for %d of its %d loads, over 1000 um away" [$driver getName] [llength $far_loads] $loads]
+}
+if {[llength $stretched]} {
+  global_connect
+}
+
 # A delay cell in front of each endpoint that misses hold
 set index 0
 dict for {name slack} $misses {
@@ -123,6 +182,9 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     dict set rerouted [$net getName] $net
   }
+}
+foreach net $clock_nets {
+  dict set rerouted [$net getName] $net
 }
 dict for {name net} $rerouted {
   set wire [$net getWire]
