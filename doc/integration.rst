@@ -16,10 +16,10 @@ floorplan and budgets in *Bentong-BIN implementation plan*, and the scan and
 self-test for the test group in *Bentong-BIN scan and self-test*.
 
 The sign-off command passes both levels under the release bars
-(``signoff_lane_9``, ``signoff_binner_9``, release 1.1), and the clock skew
+(``signoff_lane_11``, ``signoff_binner_11``, release 1.2), and the clock skew
 misses its budget (see Known limits and open items). The views and figures
 below come from the routed lane of run ``lane_route_4`` and the routed top of
-run ``binner_route_5`` after its ECO stage.
+run ``binner_route_6`` after its ECO stage.
 Every figure that rests on the SRAMs' typical Liberty view is an estimate.
 
 Hand-off views
@@ -162,7 +162,7 @@ channel between ``u_lane1`` and ``u_lane2``, and ``pclk`` at x = 1,583.6 um.
 The insertion delay below is the mean propagated clock arrival at the top's
 own registers in ``func``, and a lane register sees the top's arrival at the
 lane's clock pin plus the lane's own insertion delay. Figures at ss and ff
-are from the own checks of release 1.1 (``own_checks_9``) and those at tt
+are from the own checks of release 1.2 (``own_checks_11``) and those at tt
 from ``scripts/clock_skew.tcl`` run on the same databases.
 
 .. list-table::
@@ -175,19 +175,19 @@ from ``scripts/clock_skew.tcl`` run on the same databases.
      - ff_n40C_1v95
      - skew at ss
    * - ``clk``, top
-     - 4.676 ns
-     - 2.574 ns
-     - 1.694 ns
-     - 795 ps
+     - 4.673 ns
+     - 2.572 ns
+     - 1.693 ns
+     - 641 ps
    * - ``pclk``, top
      - 1.533 ns
      - 0.849 ns
      - 0.560 ns
      - 66 ps
    * - ``clk`` at the four lane clock pins
-     - 2.733 to 2.795 ns
-     - 1.473 to 1.512 ns
-     - 0.961 to 0.986 ns
+     - 2.736 to 2.798 ns
+     - 1.477 to 1.515 ns
+     - 0.965 to 0.990 ns
      - 62 ps between pins
    * - ``clk``, inside the lane
      - 2.382 ns
@@ -209,6 +209,93 @@ on ``clk`` with ``scan_en`` at 1. In operation and self-test the chip ties
 ``scan_out`` open. The memory self-test needs no test pin. The chains,
 lockup latches and protocol are in *Bentong-BIN scan and self-test*.
 
+Both resets assert asynchronously and are released through two-stage
+synchronizers, so the chip may drive them from any source that holds them
+low long enough.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - reset
+     - minimum low
+     - after the release
+   * - ``rst_n``
+     - 24 ns (two ``clk`` periods)
+     - the binner clears every tile and both pools in about 160 cycles,
+       then raises ``hub_ready``; ``pool_ready`` is low for at most four
+       cycles
+   * - ``presetn``
+     - 40 ns (two ``pclk`` periods)
+     - ``BIST_STATUS`` reads 0; primitives, records and pool reads go on
+
+In scan ``test_mode`` bypasses both synchronizers, so the reset pins drive
+the flip-flops directly. The full rules are in *Bentong-BIN interface*,
+section Resets.
+
+Pool port
+---------
+
+A pool read is taken at a rising edge of ``clk`` with ``pool_read`` and
+``pool_ready`` both high, and ``pool_data`` carries the word three cycles
+later (cycle 3, counting the cycle that ends with that edge as cycle 0). It
+holds the word until the next read's word replaces it, and one read can be
+taken in every cycle. ``pool_ready`` is low during and for at most four
+cycles after ``rst_n``, and while the self-test owns either pool.
+
+Modes
+-----
+
+Each level is signed off in three modes, and the standalone constraints of
+the hand-off carry the same case settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - mode
+     - ``clk``
+     - case settings and use
+   * - ``func``
+     - 12.0 ns (``pclk`` 20.0 ns)
+     - ``test_mode`` and ``scan_en`` at 0; operation
+   * - ``bist``
+     - 12.0 ns (``pclk`` 20.0 ns)
+     - as ``func``, and the self-test controller's select registers at 1,
+       so that the march paths into the macros are timed alone
+   * - ``shift``
+     - 40.0 ns
+     - ``test_mode`` at 1, which puts the APB domain on ``clk`` and
+       bypasses the reset synchronizers; ``scan_en`` is left free so that
+       shift and capture are both timed
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - mode
+     - power at tt_025C_1v80
+     - basis
+   * - ``func``
+     - 188.7 mW
+     - the top's workload bench run with its own activity, each lane at
+       the 16.7 mW of the lane's own bench and the SRAMs at their Liberty
+       power (``signoff_binner_11``)
+   * - ``bist``
+     - 402.6 mW
+     - every SRAM marching at 6 mW, every other net at the default activity
+       of 0.1 (top cells 78.8 mW, each lane 68.9 mW); the bound that the IR
+       drop analysis uses (``own_checks_11``)
+   * - ``shift``
+     - not measured
+     -
+
+The SRAM figures rest on the macros' typical Liberty view and are
+estimates.
+
 Known limits and open items
 ---------------------------
 
@@ -222,16 +309,18 @@ the block is handed over from its best routed databases while they are open.
    * - item
      - state
    * - clock skew
-     - 270 ps inside the lane at ss against 150 ps, 795 ps over the top's
-       own sinks against 300 ps, and 795 ps flat (257 ps at ff). The top's
-       tree has no planned trunk yet, and its latest sink, the second
-       release stage of ``u_core_reset``, hangs on a leaf net of 0.38 pF
-       with a 0.59 ns transition at ss. A trial with sized leaf buffers took
-       the lane to 176 ps at the cost of 107 ps of setup and was not
-       adopted. Flat timing meets in every mode and corner with it.
+     - 270 ps inside the lane at ss against 150 ps, and 641 ps over the
+       top's own sinks and flat against 300 ps (190 and 200 ps at ff,
+       within). The top's tree has no planned trunk yet. Its latest sink,
+       the second release stage of ``u_core_reset``, comes 0.29 ns after
+       the mean, and its earliest, the lockup latch ``scan_lockup_18_0``,
+       is timed on the falling edge of ``clk``. A trial with sized leaf
+       buffers took the lane to 176 ps at the cost of 107 ps of setup and
+       was not adopted. Flat timing meets in every mode and corner with it.
    * - lane port budgets
      - the lane is built against budgets derived from ``binner_route_3``.
-       Derived again from ``binner_route_5`` they are looser on every port
+       Derived again from ``binner_route_5`` (the same routed top as
+       ``binner_route_6`` before its ECO) they are looser on every port
        (the earliest inputs 0.21 to 0.36 ns later, ``cmd_ready`` 9.86 ns
        against 8.67 ns), so the lane as built covers the top as built (run
        ``port_budgets_2``). A chip that moves the lanes' clock against the
@@ -239,7 +328,7 @@ the block is handed over from its best routed databases while they are open.
    * - lane timing views
      - the Liberty views agree with flat timing through every port group of
        the four lane copies within 25 ps, in setup at ss and in hold at ss,
-       ff and tt (``scripts/view_match.tcl`` in ``own_checks_9``). They hold
+       ff and tt (``scripts/view_match.tcl`` in ``own_checks_11``). They hold
        for clock edges at the lane's ``clk`` pin no slower than the
        transitions above.
    * - supply grid above the lanes
@@ -248,7 +337,9 @@ the block is handed over from its best routed databases while they are open.
        channels and the block's ends. It sets the top's worst VSS drop in
        self-test, 5.7 mV (0.32%) against 2%, and would reach 2% at about
        0.7 mA drawn near the middle of a span (0.39 mA now, run
-       ``ir_spot_1``).
+       ``ir_spot_1``). A lane PDN halo of 7.5 um in y fixes it (0.38 mV in
+       run ``binner_halo_trial_1``), but the top rebuilt on it does not yet
+       meet hold in ``shift``.
    * - size
      - the top's own logic is 26,426 cells after synthesis against the estimate of 15,000,
        and the lane 21,405 against 16,000

@@ -13,7 +13,7 @@ and supplies in *Bentong-BIN integration notes*.
 The chain lists, lockup latches, unscanned cells and self-test timings are
 generated from the routed databases and a bench run, and are delivered with
 the block (section Generated files). The figures below come from the routed
-lane and top of runs ``lane_route_4`` and ``binner_route_5`` (the top after its
+lane and top of runs ``lane_route_4`` and ``binner_route_6`` (the top after its
 ECO stage).
 
 Scan
@@ -176,7 +176,7 @@ The macros' outputs are unknown to ATPG. 64 registers behind each macro
 capture them (the collar's port 1 capture register and the march engine's
 read register), 512 in all, and ATPG must mask them in capture or model the
 macros. They are listed in ``scan_macro_captures.csv``. These two counts are
-taken from the RTL, and the routed top of ``binner_route_5`` holds the same
+taken from the RTL, and the routed top of ``binner_route_6`` holds the same
 512.
 
 Shift simulation
@@ -202,11 +202,11 @@ register of its chain lengths, and the lane's own netlist is shifted by
      - result
    * - lane
      - routed lane (``6_final.odb``)
-     - ``lane_route_4``, own checks ``own_checks_9``
+     - ``lane_route_4``, own checks ``own_checks_11``
      - 4 chains of 753 to 754 registers shifted, pass
    * - binner
      - routed top after its ECO (``eco/6_final.odb``)
-     - ``binner_route_5`` and its ECO, own checks ``own_checks_9``
+     - ``binner_route_6`` and its ECO, own checks ``own_checks_11``
      - 24 chains of 751 to 754 registers shifted in 1,540 cycles, pass
 
 Memory self-test
@@ -461,7 +461,7 @@ all.
    * - run
      - worst drop, top
      - worst drop, lane
-   * - ``binner_route_5`` with its ECO, own checks ``own_checks_9``
+   * - ``binner_route_6`` with its ECO, own checks ``own_checks_11``
      - 0.32% on VSS (5.7 mV), 0.027% on VDD
      - 0.022% on VSS, 0.017% on VDD
 

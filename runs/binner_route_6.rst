@@ -23,7 +23,8 @@ resized 98 cells, and its router then stopped::
    [ERROR DRT-1231] Pin u_march_bank2/read_data\[5\]$_DFFE_PN0P_/RESET_B does not have access point
 
 The cause of the lost access point was not traced. The change was taken out
-of the tree stage and kept as a patch outside the repository.
+of the tree stage and is kept as ``runs/trials/cts_stage_clone.patch``
+(``git diff`` against ``b63ef3f``).
 
 At the ECO stage
 ----------------

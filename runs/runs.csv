@@ -84,3 +84,8 @@ signoff_binner_9,2026-12-24,binner,signoff --release in release_3 at b63ef3f: SI
 own_checks_9,2026-12-24,both,own checks in release_3 at b63ef3f: all pass but skew (lane 270 top 795 flat 795 ps at ss; flat 257 at ff); flat timing +0.248/+0.056; view_match 0/80 over 25 ps; IR 0.338% both,0.248,0.000,0.056,,,,
 binner_route_6,2026-12-24,binner,ECO stage clones a clock tree buffer for loads over 1000 um away (clkbuf_6_16__f_clk_regs for the reset synchronizers' leaf) on binner_route_5's routed top; a first try at the tree stage stopped in the ECO router (DRT-1231); SIGNOFF PASS (--record); top skew 641/190 ps; flat 641/200 ps; port skew 0.286 ns,0.272,0.000,0.070,0,0,370070,26426 synthesized
 own_checks_10,2026-12-24,both,own checks on binner_route_6: all pass but skew (lane 270 top 641 flat 641 ps at ss; flat 200 at ff within); flat timing +0.272/+0.064; view_match 0/80 over 25 ps; IR 0.338% both,0.272,0.000,0.064,,,,
+binner_halo_trial_1,2026-12-24,binner,trial: lane PDN halo 7.5 um in y and the top rebuilt from floorplan: top VSS drop 5.68 to 0.38 mV; sign-off FAIL on shift hold (-0.054 ns at ff on APB error_bits; prdata output hold -0.036); flat shift hold -0.072; not adopted,0.241,,-0.054,0,,,
+release_4,2026-12-24,both,make signoff SIGNOFF_FLAGS=--release on a clean checkout of ac1e552 with an empty build folder (118 min): databases bit-identical to lane_route_4 and binner_route_6; SIGNOFF PASS at both levels under the release bars; own checks fail on skew only,,,,,,,
+signoff_lane_11,2026-12-24,lane,signoff --release in release_4 at ac1e552: SIGNOFF PASS (29 checks incl. record); mutants 28/30 and 18/20,0.160,,0.048,0,0,189194,21405 synthesized
+signoff_binner_11,2026-12-24,binner,signoff --release in release_4 at ac1e552: SIGNOFF PASS (31 checks incl. record levels DRC LVS antenna); port skew 0.286 ns; mutants 27/30 and 17/20,0.272,0.000,0.070,0,0,370070,26426 synthesized
+own_checks_11,2026-12-24,both,own checks in release_4 at ac1e552: all pass but skew (lane 270 top 641 flat 641 ps at ss; flat 200 at ff within); flat timing +0.272/+0.064; view_match 0/80 over 25 ps; IR 0.338% both,0.272,0.000,0.064,,,,
