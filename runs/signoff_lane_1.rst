@@ -1,5 +1,5 @@
 First full sign-off of the routed lane
-=====================================
+======================================
 
 The six-evaluator lane with stitched scan chains and the balanced clock tree
 was routed on the 760.38 x 554.88 um outline (run ``lane_route_1``) and the

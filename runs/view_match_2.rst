@@ -1,5 +1,5 @@
 Lane views against flat timing, second analysis (view_match_2)
-=============================================================
+==============================================================
 
 After ``lane_clock_pin_trial_1`` (outer lane clock pins buffered on a copy
 of the routed top, views B on per-corner extraction with a clock transition),

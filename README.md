@@ -147,7 +147,7 @@ checks on both levels (the lane's with its own testbench and the top's), the
 four-state reset check and its bad input, the lane through global placement with the floorplan and scan checks, the scan shift
 through every lane chain, `signoff run --early` on the placed lane and on the
 synthesized top, and the bad inputs of the shift test and the skew script
-(26 minutes on 15 cores for commit `fa449c2`).
+(29 minutes on 15 cores for commit `051afc7`).
 
 `make signoff` builds both levels to GDS from a clean checkout (the top on
 the routed lane's views), runs `signoff run` on each level and then
