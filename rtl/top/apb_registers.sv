@@ -152,9 +152,21 @@ module apb_registers (
     endcase
   end
 
-  // A setup phase that arrives while apb_rst_n is still low is taken from its access
-  // phase instead, one cycle late, so that the transfer cannot hang.
-  assign transfer_start = psel && !pready && !waiting;
+  // core_reset_n_pclk reads 0 from apb_rst_n until its synchronizer has sampled the
+  // core's reset twice, so a transfer starts only from the third pclk edge after the
+  // release. A setup phase that arrives earlier is taken from its access phase
+  // instead, so that the transfer cannot hang.
+  logic [1:0] view_settle;
+
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      view_settle <= '0;
+    end else begin
+      view_settle <= {view_settle[0], 1'b1};
+    end
+  end
+
+  assign transfer_start = psel && !pready && !waiting && view_settle[1];
   assign completing     = psel && penable && pready;
   assign acknowledged   = waiting && (acknowledge_sync == command_toggle);
 

@@ -47,6 +47,8 @@ module binner
   logic apb_clk;
   logic core_rst_n;
   logic apb_rst_n;
+  logic core_reset_n_pclk_async;
+  logic apb_reset_n_core_async;
   logic core_reset_n_pclk;
   logic apb_reset_n_core;
 
@@ -71,18 +73,37 @@ module binner
     .rst_n_out (apb_rst_n)
   );
 
+  // Each domain's view of the other domain's reset. The reset synchronizer
+  // holds a short pulse, but its output falls at any moment against its clock,
+  // so it feeds only a two-flop synchronizer on the same clock, cleared by the
+  // receiving domain's own reset; every register that uses the view as data
+  // takes the synchronizer's output.
   reset_synchronizer u_core_reset_pclk (
     .clk       (apb_clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
-    .rst_n_out (core_reset_n_pclk)
+    .rst_n_out (core_reset_n_pclk_async)
+  );
+
+  synchronizer u_core_reset_pclk_sync (
+    .clk   (apb_clk),
+    .rst_n (apb_rst_n),
+    .d     (core_reset_n_pclk_async),
+    .q     (core_reset_n_pclk)
   );
 
   reset_synchronizer u_apb_reset_core (
     .clk       (clk),
     .rst_n_in  (presetn),
     .test_mode (test_mode),
-    .rst_n_out (apb_reset_n_core)
+    .rst_n_out (apb_reset_n_core_async)
+  );
+
+  synchronizer u_apb_reset_core_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (apb_reset_n_core_async),
+    .q     (apb_reset_n_core)
   );
 
   // Lane signals
