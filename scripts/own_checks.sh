@@ -47,6 +47,7 @@ check shift_binner SCAN_DB=$top_final/6_final.odb SCAN_LANE_DB=$lane/6_final.odb
 
 # Four-state reset check
 check reset_xcheck sh tests/reset_xcheck/run.sh
+check reset_crossing sh tests/reset_crossing/run.sh
 
 # Clock skew per level and flat, from sign-off's netlists and parasitics
 check skew_lane SKEW_LEVEL=lane SKEW_NETLIST=$signoff_lane/layout/final.v \

@@ -2,8 +2,8 @@
 
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci bench mutants xcheck lane-scan scan-bad-inputs
-ci: bench mutants xcheck lane-place lane-check lane-scan lane-early binner-early scan-bad-inputs
+.PHONY: ci bench mutants xcheck crossing lane-scan scan-bad-inputs
+ci: bench mutants xcheck crossing lane-place lane-check lane-scan lane-early binner-early scan-bad-inputs
 
 bench:
 	signoff run signoff/binner.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_binner_bench
@@ -16,6 +16,11 @@ mutants: bench
 xcheck:
 	sh tests/reset_xcheck/run.sh
 	sh tests/reset_xcheck/bad_input.sh
+
+# Resets that fall at every phase of a self-test and of a crossing write
+crossing:
+	sh tests/reset_crossing/run.sh
+	sh tests/reset_crossing/bad_input.sh
 
 # Scan targets and the shift through every chain of the placed lane
 lane-scan: lane-place
