@@ -160,8 +160,9 @@ to the architecture gets the same review.
        sends its record in about 8 cycles, while the node write can take
        about 9.
      - medium
-     - The lane starts the tiles of a fill only once every node write it has
-       requested is done.
+     - The lane reads a fill tile only while no node write that it has
+       requested is waiting for ``link_done``, and the interlock keeps a fill
+       from reading a push tile before that tile has requested its node.
      - every list walk of the random runs, and a fill of a tile whose push
        still waits for a node (bench run ``test=directed``)
    * - G
@@ -177,6 +178,22 @@ to the architecture gets the same review.
        full-panel push, which fails without the fix (bench run
        ``test=directed``). The random runs reach this stall only with an
        empty first-pass class and pass without the fix.
+   * - H
+     - ``presetn`` falls just before a ``clk`` edge while a march runs. The
+       controller's state register sampled the reset synchronizer's output as
+       data, so one bit took the next state of an abort (``RELEASE``) and
+       another kept ``MARCH``. The state became ``CLEAR`` without a clear
+       request, and ``hub_ready`` stayed low until ``rst_n``. The same split
+       of the APB registers on ``rst_n`` left ``BIST_STATUS`` reading 0
+       after an aborted test, or raised ``pready`` outside an access.
+     - high
+     - Each domain takes the other's reset only through a two-flop
+       synchronizer on its own clock, cleared by its own reset, and the
+       top's crossing list names it.
+     - reset crossing test, which lets both resets fall at every phase of a
+       self-test and of the crossing writes and splits each register that
+       samples the other domain's reset at random; it fails on the RTL
+       without the synchronizers (run ``reset_crossing_1``)
 
 The review also found that the edge sum over the panel needs 33 bits, and the
 plan states it.

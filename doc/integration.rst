@@ -222,9 +222,8 @@ low long enough.
      - after the release
    * - ``rst_n``
      - 24 ns (two ``clk`` periods)
-     - the binner clears every tile and both pools in about 160 cycles,
-       then raises ``hub_ready``; ``pool_ready`` is low for at most four
-       cycles
+     - the binner clears every tile and both pools, then raises
+       ``hub_ready``; ``pool_ready`` is low for at most four cycles
    * - ``presetn``
      - 40 ns (two ``pclk`` periods)
      - ``BIST_STATUS`` reads 0; primitives, records and pool reads go on

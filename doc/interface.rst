@@ -242,10 +242,12 @@ level.
 
 A new node holds the push's primitive id, the new level and the old head. It
 is written to the pool of the tile's lane pair (lanes 0 and 1 use pool 0,
-lanes 2 and 3 pool 1), and its address becomes the tile's head. When that pool
-is exhausted the level becomes partial instead, the head stays, and
-``ERROR.pool0`` or ``ERROR.pool1`` is set. A ``PUSH`` at depth 4 changes no
-tile and sets ``ERROR.push``.
+lanes 2 and 3 pool 1), and its address becomes the tile's head. A pool holds
+512 nodes in a frame. When it is exhausted the level becomes partial instead,
+the head stays, and ``ERROR.pool0`` or ``ERROR.pool1`` is set. A tile can find
+its pool exhausted while the other lane of the pair holds up to four granted
+addresses unused. A ``PUSH`` at depth 4 changes no tile and sets
+``ERROR.push``.
 
 ``POP`` visits all 608 tiles and decrements the depth. The popped level reads
 empty from then on; the head and the pool are not touched. A ``POP`` at depth
@@ -280,7 +282,7 @@ with slots 1 to 3 empty, or one to four tile records in any slots.
      - meaning
    * - 31:30
      - ``kind``
-     - 0 empty slot, 1 marker, 2 tile record
+     - 0 empty slot (all bits 0), 1 marker, 2 tile record
    * - 15:0
      - ``id``
      - marker: the fill's primitive id; bits 29 to 16 are 0
@@ -428,27 +430,33 @@ number of edges.
      - two sweeps of that length, the second starting at least e - 2 cycles
        after the first
 
-A sweep visits the tiles row by row from the top row of the box, one tile per
-cycle, so a sweep that starts at edge s visits its tiles at edges s, s + 1 and
-so on. A primitive is loaded from the later of edge 0 and the edge at which
-the last lane started the last sweep of the primitive before it. Each lane
-then starts the primitive's sweep at the later of two edges:
+A sweep visits the tiles row by row from the top row of the box, by ascending
+column in its first row and turning at the end of every row, one tile per
+cycle. A sweep that starts at edge s therefore visits its tiles at edges s,
+s + 1 and so on. A primitive is loaded from the later of edge 0 and the edge
+at which the last lane started the last sweep of the primitive before it.
+Each lane then starts the primitive's sweep at the later of two edges:
 
 * the load time after that, which is 6 cycles for a primitive without edges,
-  10 + e cycles with 1 to 6 edges and 16 cycles with 7 or 8,
+  10 + e cycles with 1 to 6 edges and 16 cycles with 7 or 8 (a ``POP`` or
+  ``FRAME`` counts its edge beats here, though it ignores them),
 * the end of the lane's previous sweep, its start plus its length.
 
-For example, a one-tile ``FILL`` sent right behind a ``POP`` starts its sweep
-at edge 6 + 152 of the ``POP`` and offers its record at edge 167, and a stream
-of ``POP`` primitives keeps the lanes busy without a gap.
+For example, a one-tile ``FILL`` of a tile outside row 18 sent right behind a
+``POP`` starts its sweep at edge 6 + 152 of the ``POP`` and offers its record
+at edge 167, and a stream of ``POP`` primitives keeps the lanes busy without a
+gap.
 
 A ``FILL`` sends its marker beat 6 cycles after it is loaded, or 2 cycles after
-the ``FILL`` before it has ended, whichever is later. That ``FILL`` has ended
-with its last record beat, or 8 cycles after the sweep start of a lane that
-has no tile of its box. The record of a tile visited at edge v is offered at
-edge v + 9, or in the cycle after the marker or the lane's record before it if
-that is later. On an idle binner this gives the figures below, for a ``FILL``
-whose box tiles all give records and whose lanes hold at most ``n`` of them.
+the ``FILL`` before it has ended, whichever is later. A ``FILL`` has ended
+with its marker beat or with the end of its last lane, whichever is later. A
+lane ends 8 cycles after it visits its last tile of the box (its sweep start
+if it has none), or with its last record beat if that is later. The record of
+a tile visited at edge v is offered at edge v + 9, or in the cycle after the
+marker or the lane's record before it if that is later. On an idle binner
+this gives the figures below, for a ``FILL`` whose box tiles all give records
+and whose lanes hold at most ``n`` of them, and at least ``m`` in a lane that
+holds any.
 
 .. list-table:: A ``FILL`` on an idle binner (edges from its last beat)
    :header-rows: 1
@@ -468,18 +476,23 @@ whose box tiles all give records and whose lanes hold at most ``n`` of them.
      - 18 + e + n
    * - 7, 8
      - 6
-     - 25 + max(n, e - 2)
+     - 25 + max(m, e - 2)
      - 24 + max(n, e - 2) + n
 
-Three cases are slower than these rules. A tile that a sweep reads (every
+Four cases are slower than these rules. A tile that a sweep reads (every
 operation but ``FRAME``) is visited at least 5 cycles after the visit at which
 an earlier sweep wrote it (every operation but ``FILL``, and the first sweep of
 a ``FILL`` with 7 or 8 edges), so it can wait up to 4 cycles, and the tiles
 behind it wait with it. A ``PUSH`` tile that needs a node waits for one where
 both lanes of a pair link in the same cycles and at the start of the first
 ``PUSH`` after a ``FRAME``, while the pools restart, within the bound of 304
-cycles for the sweep. A ``FILL`` right behind a ``PUSH`` that linked a tile of
-the lane in row 18 starts only once that node is written.
+cycles for the sweep. A ``FILL`` tile that would be visited 5 to 8 cycles
+after a tile that the ``PUSH`` before it linked in the lane waits until 9
+cycles after that visit, or up to 8 cycles longer where both lanes of the
+pair link in the same cycles, and the tiles behind it wait with it. A
+``FILL`` swept right behind a ``FILL`` whose last tile in a lane gave a
+record waits one cycle in that lane for that fill's end mark, so its records
+and the lane's later visits come one cycle later.
 
 ``hub_ready`` stays high while the primitive store has room. The store holds
 512 beats of primitives that the lanes have not yet loaded, so once it is full
@@ -490,13 +503,17 @@ cycles.
 APB registers
 -------------
 
-The APB slave has no wait states for reads. The setup phase registers the read
-data, and the access phase drives it with ``pready`` high. Writes to
-``ERROR`` and ``BIST_START`` are passed to the core domain and hold ``pready``
-low until the core has taken them, for at most 4 ``pclk`` and 4 ``clk``
-cycles. ``pslverr`` is set for an address outside the map, for a write to a
-read-only register, and for a refused ``BIST_START``. An access with
-``pslverr`` changes nothing.
+The APB slave has no wait states for reads and for writes to addresses other
+than ``ERROR`` and ``BIST_START``. The setup phase registers the read data, and
+the access phase drives it with ``pready`` high. Writes to ``ERROR`` and
+``BIST_START`` are passed to the core domain and hold ``pready`` low until the
+core has taken them, for at most 4 ``pclk`` and 4 ``clk`` cycles. After
+``presetn`` rises, the slave takes no transfer before the fifth ``pclk`` edge,
+so an access whose setup phase ends at the k-th edge after the rise, for k up
+to 4, gets 5 - k more wait states. ``pslverr`` is set for an address outside
+the map, for a write to a read-only register, and for a refused
+``BIST_START``. An access with ``pslverr`` changes nothing. A read of
+``BIST_START`` returns 0 without ``pslverr``.
 
 .. list-table::
    :header-rows: 1
@@ -513,7 +530,10 @@ read-only register, and for a refused ``BIST_START``. An access with
    * - 0x004
      - ``STATUS``
      - R
-     - bit 0 ``ready``: the core is out of reset and takes primitives; bit 1
+     - bit 0 ``ready``: the core takes primitives. It is 0 in core reset,
+       during the clear after a reset and from a taken self-test request
+       until ``hub_ready`` rises again, and stays 1 while the primitive store
+       is full; bit 1
        ``bist``: a self-test request is in progress; bit 2 ``reset``: the core
        is in reset
    * - 0x008
@@ -550,8 +570,16 @@ read-only register, and for a refused ``BIST_START``. An access with
      - ``bank0`` to ``bank3``
      - tile state of lanes 0 to 3
 
-An event that sets an ``ERROR`` bit in the cycle that clears it leaves it set.
-Reads of 0x00C and of addresses above 0x014 return 0 with ``pslverr``.
+An ``ERROR`` bit is set 9 cycles after the visit of the tile that caused it
+(the first tile of the sweep for ``push`` and ``pop``, the refused tile for a
+pool bit), or later where ``PUSH`` tiles wait for nodes. ``format`` is set 2
+cycles after the faulty header moves. The ``ERROR`` bits, ``STATUS.ready`` and
+``STATUS.bist`` reach the ``pclk`` domain through two-flop synchronizers, so a
+read shows a change in the core domain if its setup phase ends at the third
+``pclk`` edge after the change or later. A clear is seen by every read after
+its write completes. An event that sets an ``ERROR`` bit in the cycle that
+clears it leaves it set. Reads of 0x00C and of addresses above 0x014 return 0
+with ``pslverr``.
 
 Memory self-test
 ----------------
@@ -577,22 +605,27 @@ the tiles, and ``STATUS.bist`` stays 1 until it has done so. Once
 taken, it sets ``busy``, clears ``done``, ``fail`` and ``aborted``, and the
 binner then:
 
-#. keeps ``hub_ready`` up until the last edge beat of any primitive whose
-   header it has taken, then drops it,
+#. takes the rest of any primitive whose header it has taken, then holds
+   ``hub_ready`` low (while the hub pauses between that primitive's beats,
+   ``hub_ready`` can fall for single cycles),
 #. finishes every primitive already taken and waits until every record has
    left on ``bin_data`` and every node is written,
 #. switches the selected memories to the self-test (``pool_ready`` falls if a
    pool is selected) and marches them side by side,
-#. sets ``done`` and, for a memory with a wrong read, ``fail`` for every
-   selected memory, and clears ``busy``,
+#. notes for every selected memory whether it gave a wrong read,
 #. clears every tile and both pools as ``FRAME`` does, empties the primitive
-   store and raises ``hub_ready``.
+   store, raises ``hub_ready`` and clears ``busy``.
+
+``BIST_STATUS`` shows ``done`` for every selected memory and ``fail`` for each
+one with a wrong read when ``busy`` falls.
 
 The self-test therefore ends the frame, whichever memory it marches. Software
 starts it only once the rasterizer has finished with every clip list, as for
-``FRAME``. The march itself takes 10 N + 4 cycles for N words. From the
-request to the end, on an idle binner, a 512-word memory takes about 5,300
-cycles and a 256-word one about 2,800.
+``FRAME``. The march itself takes 10 N + 4 cycles for N words. On an idle
+binner ``hub_ready`` rises 5,315 to 5,316 cycles after the ``BIST_START``
+write completes for a 512-word memory and 2,755 to 2,756 cycles for a
+256-word one. A read of ``BIST_STATUS`` whose setup phase ends at the fourth
+``pclk`` edge after ``hub_ready`` rises, or later, finds ``busy`` 0.
 
 Resets
 ------
@@ -610,9 +643,9 @@ Resets
        every ``ERROR`` bit is cleared, and a self-test in progress stops
        (``busy`` 0, ``aborted`` 1). ``hub_ready``, ``bin_valid`` and
        ``pool_ready`` are low from the assertion. After the release the
-       binner clears every tile and both pools as ``FRAME`` does, which takes
-       about 160 cycles, and then raises ``hub_ready``. The pools keep their
-       words but hold no valid list.
+       binner clears every tile and both pools as ``FRAME`` does and raises
+       ``hub_ready`` at the 169th ``clk`` edge after the release. The pools
+       keep their words but hold no valid list.
    * - ``presetn``
      - 40 ns (two ``pclk`` periods)
      - Clears the APB domain: ``BIST_STATUS`` reads 0 and ``pready`` is low
@@ -621,9 +654,17 @@ Resets
        records and pool reads go on.
 
 Both resets assert asynchronously, so a pulse of the minimum length clears its
-whole domain and the other domain's view of it. The first cycle after a
-release may carry an access on every port: the port either takes it or holds
-its ready signal low.
+own domain at once. Each domain sees the other domain's reset through a
+synchronizer on its own clock. The ``pclk`` domain sees the core in reset
+from the second ``pclk`` edge after ``rst_n`` falls to the fourth edge after
+it rises. A read whose setup phase ends at the third edge after the fall or
+later finds ``STATUS.reset`` 1, and from the fourth edge a self-test that was
+in progress reads ``busy`` 0 and ``aborted`` 1. The core sees ``presetn``
+from the second ``clk`` edge after it falls to the fourth edge after it
+rises, and a self-test in progress stops at the third edge after the fall.
+The first cycle after a release may carry an access on every port. Each port
+holds its ready signal low until it can take the access, for the times given
+above and in sections Pool port and APB registers.
 
 Where requests meet
 -------------------

@@ -112,8 +112,10 @@ the macro's read port.
 
 The lane keeps the edges of the current and of the next primitive, so the
 next one loads while the current one sweeps and back-to-back primitives sweep
-without a bubble. A lane raises ``cmd_ready`` when its next-primitive buffer
-is free, and the broadcast starts a header only when all four lanes are ready.
+without a bubble, except the one cycle that a fill tile waits for the end mark
+of a fill whose last tile gave a record. A lane raises ``cmd_ready`` when its
+next-primitive buffer is free, and the broadcast starts a header only when all
+four lanes are ready.
 
 The evaluators need no multiplier in the tile loop. When a primitive loads,
 each edge's value at the first tile of the sweep (C + 32 (A tx + B ty)) and
@@ -271,8 +273,9 @@ Those output registers are cleared by ``rst_n``, so every output reads 0 while
    * - ``cmd_valid``, ``cmd_data``
      - in
      - 1, 64
-     - primitive beats from the broadcast, a header and then its edge beats,
-       with gaps allowed and no back-pressure
+     - primitive beats from the broadcast, the hub's header and edge beats
+       unchanged, with gaps allowed and no back-pressure. The lane takes a
+       ``y_max`` above 18 as 18.
    * - ``cmd_ready``
      - out
      - 1
@@ -300,7 +303,9 @@ Those output registers are cleared by ``rst_n``, so every output reads 0 while
    * - ``link_exhausted``
      - in
      - 1
-     - the pair's pool has no address left to grant
+     - the pair's pool has no address left to grant. The top holds it low
+       from the lane's ``status_frame`` until the pool restarts, and the lane
+       ignores it until a grant of the new frame arrives.
    * - ``link_valid``, ``link_addr``, ``link_data``
      - out
      - 1, 10, 32
@@ -325,7 +330,8 @@ Those output registers are cleared by ``rst_n``, so every output reads 0 while
    * - ``status_frame``
      - out
      - 1
-     - high from the first to the last tile of a ``FRAME`` sweep
+     - high for 151 cycles of a ``FRAME`` sweep, while the state writes of
+       its first 151 tiles are issued
    * - ``status_push_error``, ``status_pop_error``
      - out
      - 1, 1
@@ -402,9 +408,11 @@ where both lanes of a pair link in the same cycles.
 *Bentong-BIN interface* (section Clip lists) promises that a node is written
 before any record that names it leaves the binner. The order of request and
 state write alone does not give that, because a node write can wait in the
-allocator's buffer behind the other lane's writes. The lane therefore starts a
-``FILL`` only when ``link_done`` has returned every node write that it
-requested. In the workload the push's last node lies three tile rows before
+allocator's buffer behind the other lane's writes. The lane therefore reads a
+fill tile only while no node write that it has requested is waiting for
+``link_done``. A push tile requests its node at the merge stage, four cycles
+after its read or later, and the interlock keeps a fill from reading that tile
+before then. In the workload the push's last node lies three tile rows before
 the end of its sweep, so the fill after it does not wait.
 
 ``FRAME`` must restart the pool at 0 without handing one address to two
@@ -458,10 +466,14 @@ for the internal clear. The broadcast sends the internal ``FRAME``, the store
 resets its pointers, and ``hub_ready`` rises once the clear is done. Every
 self-test ends the frame in this way, whichever memory it marches.
 
-Each reset is synchronized into its own domain and also into the other one
-(``core_reset_n_pclk`` on ``pclk`` and ``apb_reset_n_core`` on ``clk``), with
-asynchronous assertion in both. Either reset alone cancels a request and a
-march. A core reset ends the test with ``aborted`` set, and an APB reset makes
+Each reset is synchronized into its own domain with asynchronous assertion.
+The other domain takes it as data, so there it passes a reset synchronizer,
+which holds a short pulse, and then a two-flop synchronizer cleared by that
+domain's own reset (``core_reset_n_pclk`` on ``pclk`` and
+``apb_reset_n_core`` on ``clk``). Without the second synchronizer the
+reset's fall would reach the controller's state register and the APB
+handshake registers at any moment against their clock, and one edge could
+split them. Either reset alone cancels a request and a march. A core reset ends the test with ``aborted`` set, and an APB reset makes
 the core end the test as after a march. Commands cross from ``pclk`` to
 ``clk`` as a request toggle with held data and return an acknowledge toggle,
 and each sticky error bit crosses back through its own two-stage

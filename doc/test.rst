@@ -321,30 +321,27 @@ Run time
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 12 16 16 30
+   :widths: 40 16 22 22
 
    * - memories
      - words
      - march (cycles)
      - at 83.3 MHz
-     - request to end, idle binner
    * - ``store0``, ``store1``, ``pool0``, ``pool1``
      - 512
      - 5,124
      - 61.5 us
-     - 5,317 cycles, 63.8 us
    * - ``bank0`` to ``bank3``
      - 256
      - 2,564
      - 30.8 us
-     - 2,757 cycles, 33.1 us
 
-The last column adds the controller's own cycles on a binner that is already
-empty: 16 to drain, 4 to settle, 2 to switch and start, the march and one
-cycle to see it end, 4 to release and 166 for the clear. Macros in one mask
-march together, so a mask takes as long as its largest macro, and all eight
-take 5,317 cycles. The crossings of the start and of ``busy`` between
-``pclk`` and ``clk`` add a few cycles of each clock. A busy binner adds its
+On a binner that is already empty the controller adds its own cycles around
+the march: 18 to drain, 4 to settle, 2 to switch and start, one to see the
+march end, 4 to release and 166 for the clear. Macros in one mask march
+together, so a mask takes as long as its largest macro. The time from the
+``BIST_START`` write to ``hub_ready`` and to ``busy`` 0 is given in
+*Bentong-BIN interface*, section Memory self-test. A busy binner adds its
 drain, which depends on the work in flight.
 
 The bench run ``+test=selftest`` was timed with probes on the controller and

@@ -87,34 +87,40 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   fail "build failed"
 }
 
-# kind scenario first last step: a reset falls at every step-th edge of the
-# other domain's clock from first to last, counted from the end of the start
-# write (selftest) or the start of the write (error_write, start_write).
-# A self-test of bank0 ends about 2,760 clk cycles after its write.
+# kind scenario first last step draws: a reset falls at every step-th edge of
+# the other domain's clock from first to last, counted from the end of the start
+# write (selftest) or the start of the write (error_write, start_write), with
+# draws random splits at each edge. A self-test of bank0 ends about 2,760 clk
+# cycles after its write.
 cat > "$build/cases" <<EOF
-presetn selftest 0 47 1
-presetn selftest 48 2500 103
-presetn selftest 2540 2620 1
-presetn selftest 2621 2780 11
-rst_n selftest 0 14 1
-rst_n selftest 15 1500 99
-rst_n selftest 1520 1580 1
-rst_n selftest 1581 1700 13
-presetn error_write 0 24 1
-presetn start_write 0 24 1
-rst_n error_write 0 14 1
-rst_n start_write 0 14 1
+presetn selftest 0 47 1 1
+presetn selftest 48 2500 103 1
+presetn selftest 2540 2620 1 1
+presetn selftest 2621 2780 11 1
+rst_n selftest 0 14 1 1
+rst_n selftest 15 1500 99 1
+rst_n selftest 1520 1580 1 1
+rst_n selftest 1581 1700 13 1
+presetn error_write 0 24 1 4
+presetn start_write 0 24 1 4
+rst_n error_write 0 14 1 4
+rst_n start_write 0 14 1 4
 EOF
 
 # Long ranges are cut into pieces of about eight cases, run side by side
 number=0
-while read -r kind scenario first last step; do
-  while [ $first -le $last ]; do
-    end=$((first + 7 * step))
-    [ $end -le $last ] || end=$last
-    number=$((number + 1))
-    echo "$build/obj/reset_crossing +kind=$kind +scenario=$scenario +first=$first +last=$end +step=$step +seed=$number > $build/logs/$number.log 2>&1"
-    first=$((end + step))
+while read -r kind scenario first last step draws; do
+  draw=0
+  while [ $draw -lt $draws ]; do
+    start=$first
+    while [ $start -le $last ]; do
+      end=$((start + 7 * step))
+      [ $end -le $last ] || end=$last
+      number=$((number + 1))
+      echo "$build/obj/reset_crossing +kind=$kind +scenario=$scenario +first=$start +last=$end +step=$step +seed=$number > $build/logs/$number.log 2>&1"
+      start=$((end + step))
+    done
+    draw=$((draw + 1))
   done
 done < "$build/cases" > "$build/commands"
 xargs -P "$jobs" -I{} sh -c '{}' < "$build/commands" || true
