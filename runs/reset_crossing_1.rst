@@ -36,15 +36,15 @@ of eight cases, each failing at least once:
      - with the synchronizers (4332c24)
    * - ``presetn`` in a self-test
      - 11 pieces fail (``hub_ready`` held low, ``STATUS`` 0x2)
-     - 131 cases pass
+     - 168 cases pass
    * - ``rst_n`` in a self-test
      - 12 pieces fail (``BIST_STATUS`` 0)
-     - 90 cases pass
+     - 102 cases pass
    * - ``rst_n`` in an ``ERROR`` or ``BIST_START`` write
-     - 7 pieces fail (``pready`` outside an access)
+     - 7 pieces fail (``pready`` outside an access, ``ID`` read 0)
      - 120 cases pass
    * - ``presetn`` in an ``ERROR`` or ``BIST_START`` write
-     - 4 pieces fail (``hub_ready`` held low)
+     - 4 pieces of ``BIST_START`` writes fail (``hub_ready`` held low); ``ERROR`` writes pass
      - 200 cases pass
    * - registers found sampling the other domain's reset
      - 114 on ``clk``, 12 on ``pclk``
