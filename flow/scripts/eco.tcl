@@ -67,10 +67,12 @@ global_route -start_incremental
 # the reset synchronizers' leaf on the south edge, 1,115 um away. That run
 # made the net 0.38 pF, every leaf of the branch slewed 0.6 ns at ss and the
 # synchronizers' second stage came 0.44 ns after the mean arrival. Loads more
-# than 1,000 um from a tree buffer move to a clone of it beside it, on the
-# same parent net. Done here rather than at the tree stage, because a clone
-# there changed the placement that the routed stages inherit and this ECO
-# then found a pin without access.
+# than 1,000 um from a tree buffer move to a clone of it beside it. Done here
+# rather than at the tree stage, because a clone there changed the placement
+# that the routed stages inherit and this ECO then found a pin without access.
+# The clone still drives the long wire, whose far leaf took 0.94 ns at ss in
+# binner_route_7 against about 0.35 ns for a leaf beside its driver, so the
+# clone hangs one tree level up, on the net that feeds the driver's parent.
 set far_distance [expr {1000 * [$block getDbUnitsPerMicron]}]
 set stretched {}
 foreach net [$block getNets] {
@@ -105,6 +107,10 @@ foreach entry $stretched {
   set clone_net [odb::dbNet_create $block [$net getName]_far]
   $clone_net setSigType CLOCK
   set parent [[$driver findITerm A] getNet]
+  set upper [$parent getFirstOutput]
+  if {$upper ne "NULL" && [string match *clkbuf* [[[$upper getInst] getMaster] getName]]} {
+    set parent [[[$upper getInst] findITerm A] getNet]
+  }
   [$clone findITerm A] connect $parent
   [$clone findITerm X] connect $clone_net
   foreach iterm $far_loads {
@@ -115,7 +121,7 @@ foreach entry $stretched {
   $clone setLocation $x [expr {$y - [[$driver getMaster] getHeight]}]
   $clone setPlacementStatus PLACED
   lappend clock_nets $net $parent
-  puts [format "ECO: %s cloned for %d of its %d loads, over 1000 um away" [$driver getName] [llength $far_loads] $loads]
+  puts [format "ECO: %s cloned for %d of its %d loads, over 1000 um away, on %s" [$driver getName] [llength $far_loads] $loads [$parent getName]]
 }
 if {[llength $stretched]} {
   global_connect
