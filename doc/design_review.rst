@@ -188,8 +188,10 @@ to the architecture gets the same review.
        after an aborted test, or raised ``pready`` outside an access.
      - high
      - Each domain takes the other's reset only through a two-flop
-       synchronizer on its own clock, cleared by its own reset, and the
-       top's crossing list names it.
+       synchronizer on its own clock, cleared by its own reset. The
+       crossing check of the sign-off command sees that synchronizer as a
+       path inside one clock and does not judge it, so the top's reset
+       entries name it in their reasons and the test below stands in.
      - reset crossing test, which lets both resets fall at every phase of a
        self-test and of the crossing writes and splits each register that
        samples the other domain's reset at random; it fails on the RTL

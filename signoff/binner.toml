@@ -140,22 +140,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.release_stage", "u_core_reset_pclk.release_stage"]
 modes = ["func", "bist"]
-reason = "rst_n asserts asynchronously and is released through a two-flop reset_synchronizer on each clock (u_core_reset on clk, u_core_reset_pclk on pclk); the pin reaches only the flops' asynchronous clears, and with test_mode at 0 each domain takes release_stage[1]"
+reason = "rst_n asserts asynchronously and is released through a two-flop reset_synchronizer on each clock (u_core_reset on clk, u_core_reset_pclk on pclk); the pin reaches only the flops' asynchronous clears, and with test_mode at 0 each domain takes release_stage[1]. The pclk domain takes u_core_reset_pclk's output as data, and since it falls at any moment against pclk it feeds only the first stage of u_core_reset_pclk_sync, cleared by apb_rst_n, whose output core_reset_n_pclk is what the APB registers read. This check sees that synchronizer as a path inside pclk and does not judge it; the reset crossing test does"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
 to = ["u_apb_reset.release_stage", "u_apb_reset_core.release_stage"]
 modes = ["func", "bist"]
-reason = "presetn asserts asynchronously and is released through a two-flop reset_synchronizer on each clock (u_apb_reset on pclk, u_apb_reset_core on clk); the pin reaches only the flops' asynchronous clears, and with test_mode at 0 each domain takes release_stage[1]"
-
-# Each domain takes the other's reset as data, through a synchronizer of its own
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_reset_core.release_stage", "u_core_reset_pclk.release_stage"]
-to = ["u_apb_reset_core_sync.sync_stage", "u_core_reset_pclk_sync.sync_stage"]
-modes = ["func", "bist"]
-reason = "the release stages of u_apb_reset_core (clk) and u_core_reset_pclk (pclk) are cleared by the other domain's reset pin, so their output falls at any moment against their own clock; it reaches only the first stage of u_apb_reset_core_sync on clk, cleared by core_rst_n, and of u_core_reset_pclk_sync on pclk, cleared by apb_rst_n. Their outputs are the views that the self-test controller and the march engines (apb_reset_n_core) and the APB registers (core_reset_n_pclk) take as data"
+reason = "presetn asserts asynchronously and is released through a two-flop reset_synchronizer on each clock (u_apb_reset on pclk, u_apb_reset_core on clk); the pin reaches only the flops' asynchronous clears, and with test_mode at 0 each domain takes release_stage[1]. The clk domain takes u_apb_reset_core's output as data, and since it falls at any moment against clk it feeds only the first stage of u_apb_reset_core_sync, cleared by core_rst_n, whose output apb_reset_n_core is what the self-test controller and the march engines read. This check sees that synchronizer as a path inside clk and does not judge it; the reset crossing test does"
 
 [[crossing]]
 scheme = "synchroniser"
