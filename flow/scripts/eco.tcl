@@ -214,6 +214,37 @@ while {[check_antennas] && $rounds < 3} {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
   incr rounds
 }
+
+# repair_antennas leaves a net that already has diodes, and in binner_route_7
+# one such net kept a met1 ratio of 993 against 400 at a buffer's input after
+# three rounds. Its wires are routed again from scratch, which gave another
+# met1 shape and no violation.
+set rounds 0
+while {$rounds < 2} {
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  set violating {}
+  set channel [open $::env(REPORTS_DIR)/eco_antennas.log]
+  set name ""
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^Net: (\S+)} $line -> name]} continue
+    if {[string match *VIOLATED* $line] && $name ne ""} {
+      dict set violating $name 1
+    }
+  }
+  close $channel
+  if {![dict size $violating]} break
+  puts "ECO: [dict keys $violating] routed again for antennas"
+  global_route -start_incremental
+  foreach name [dict keys $violating] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+  incr rounds
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
