@@ -217,30 +217,58 @@ while {[check_antennas] && $rounds < 3} {
 
 # repair_antennas leaves a net that already has diodes, and in binner_route_7
 # one such net kept a met1 ratio of 993 against 400 at a buffer's input after
-# three rounds. Its wires are routed again from scratch, which gave another
-# met1 shape and no violation.
+# three rounds. Each pin still over a limit gets a diode of its own beside
+# its cell. The new connection also makes the global router route the net
+# again: destroying its wires alone gave the detailed router the same guides
+# and the same met1 shape.
 set rounds 0
 while {$rounds < 2} {
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
   set violating {}
   set channel [open $::env(REPORTS_DIR)/eco_antennas.log]
-  set name ""
+  set net_name ""
+  set pin_name ""
   foreach line [split [read $channel] \n] {
-    if {[regexp {^Net: (\S+)} $line -> name]} continue
-    if {[string match *VIOLATED* $line] && $name ne ""} {
-      dict set violating $name 1
+    if {[regexp {^Net: (\S+)} $line -> net_name]} continue
+    if {[regexp {^\s+Pin: +(\S+)} $line -> pin_name]} continue
+    if {[string match *VIOLATED* $line] && $pin_name ne ""} {
+      dict set violating $pin_name $net_name
     }
   }
   close $channel
   if {![dict size $violating]} break
-  puts "ECO: [dict keys $violating] routed again for antennas"
   global_route -start_incremental
-  foreach name [dict keys $violating] {
-    set wire [[$block findNet $name] getWire]
+  set added {}
+  dict for {pin_name net_name} $violating {
+    set cell [$block findInst [file dirname $pin_name]]
+    set net [$block findNet $net_name]
+    if {$cell eq "NULL" || $net eq "NULL"} {
+      puts "ECO: antenna pin $pin_name not found, left alone"
+      continue
+    }
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2] eco_antenna_[llength $added]_$rounds]
+    [$diode findITerm DIODE] connect $net
+    $diode setLocation {*}[$cell getLocation]
+    $diode setPlacementStatus PLACED
+    lappend added $diode
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    puts "ECO: $pin_name on $net_name gets a diode for antennas"
   }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
   incr rounds
