@@ -89,3 +89,8 @@ release_4,2026-12-24,both,make signoff SIGNOFF_FLAGS=--release on a clean checko
 signoff_lane_11,2026-12-24,lane,signoff --release in release_4 at ac1e552: SIGNOFF PASS (29 checks incl. record); mutants 28/30 and 18/20,0.160,,0.048,0,0,189194,21405 synthesized
 signoff_binner_11,2026-12-24,binner,signoff --release in release_4 at ac1e552: SIGNOFF PASS (31 checks incl. record levels DRC LVS antenna); port skew 0.286 ns; mutants 27/30 and 17/20,0.272,0.000,0.070,0,0,370070,26426 synthesized
 own_checks_11,2026-12-24,both,own checks in release_4 at ac1e552: all pass but skew (lane 270 top 641 flat 641 ps at ss; flat 200 at ff within); flat timing +0.272/+0.064; view_match 0/80 over 25 ps; IR 0.338% both,0.272,0.000,0.064,,,,
+reset_crossing_1,2026-12-25,binner,tests/reset_crossing/run.sh: both resets at every phase of a bank0 self-test and of APB writes with the registers that sample the other domain's reset split at random; 590 cases pass at 4332c24; on the RTL before (1c67075) 114 and 12 sampling registers and failures (hub_ready held low; BIST_STATUS 0; pready outside an access),,,,,,,
+signoff_lane_12,2026-12-25,lane,signoff --record on the lane rebuilt in an empty build folder at 4332c24: SIGNOFF PASS (28 checks); figures equal to signoff_lane_11,0.160,,0.048,0,0,189194,21405 synthesized
+binner_route_7,2026-12-25,binner,top from synthesis at 4332c24 (reset view synchronizers); first ECO (clone on the parent net) failed sign-off on port skew 0.541 ns and an unmatched crossing entry; second (clone one tree level up) on an antenna ratio 993/400 of net8796; third (a diode per leftover antenna pin; flow of 9ce3c3c) SIGNOFF PASS; port skew 0.378 ns; top skew 633/215 ps,0.194,0.000,0.031,0,0,372744,26397 synthesized
+signoff_binner_12,2026-12-25,binner,signoff --record on binner_route_7: SIGNOFF PASS (30 checks); port skew 0.378 ns; mutants 27/30 and 17/20,0.194,0.000,0.031,0,0,372744,26397 synthesized
+own_checks_12,2026-12-25,both,own checks on binner_route_7: all pass but skew (lane 270 top 633 flat 633 ps at ss; flat 215 at ff within); flat timing +0.194/+0.064; view_match 0/80 over 25 ps (largest +0.011); IR 0.289% both; reset crossing 590 cases,0.194,0.000,0.064,,,,

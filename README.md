@@ -10,40 +10,42 @@ partition `lane` placed four times in the top `binner`, classify four tiles per
 cycle at 83.3 MHz. The design holds eight sky130 SRAMs with March C- self-test
 over APB, and scan. It is implemented in sky130hd with OpenROAD-flow-scripts.
 
-![Routed top level (binner_route_6 with its ECO, rebuilt in release_4)](runs/binner_route.png)
+![Routed top level (binner_route_7 with its ECO)](runs/binner_route.png)
 
-## Release 1.2
+## State of the design
 
-Release 1.2 is the commit tagged `v1.2`. Its figures come from the release
-run on commit `ac1e552`, whose RTL, benches, constraints and flow are those of
-v1.2; the commits after it change only README, doc/, runs/ and the reasons
-in `signoff/pending`. `make signoff SIGNOFF_FLAGS=--release` on a clean
-checkout of `ac1e552`, with an empty build folder, built both levels to GDS
-and ran `signoff run --release` on the lane and on the top and then the
-project's own checks (run release_4: signoff_lane_11, signoff_binner_11,
-own_checks_11). Both levels pass under the release bars. The routed
-databases are bit-identical to those of lane_route_4 and binner_route_6 with
-its ECO.
+The figures below come from run binner_route_7 and its sign-off: commit
+`4332c24` for the RTL, benches and constraints, with the flow of `9ce3c3c`
+(the ECO stage changed in between). Both levels were built from an empty
+build folder, and `make signoff-lane signoff-binner own-checks` then gave
+SIGNOFF PASS at both levels with the figures recorded (signoff_lane_12,
+signoff_binner_12) and every own check passing but skew (own_checks_12).
+The commits after `9ce3c3c` change only README, doc/, runs/ and the reasons
+in `signoff/pending`. Release 1.2 (tag `v1.2`, run release_4) is the last
+tagged release; the RTL has changed since.
 
-Against 1.1 (tag `v1.1`, run release_3), the top's ECO gives a clock tree
-buffer's far loads a clone of that buffer: the reset synchronizers' leaf,
-1,115 um from its branch buffer, now has its own. That took the top's skew
-at ss from 795 to 641 ps, the flat skew at ff to 200 ps (within its 300 ps)
-and the port register skew from 0.44 to 0.29 ns. Against 1.0, 1.1 brought
-the lane's timing views to within 25 ps of flat timing through every lane
-port group at ss, ff and tt, and lane port budgets that cover what the top
-delivers on every port. The lane views are written on OpenRCX parasitics,
-with the input checks tabled on the input transition and derated, and with
-the clock edge that the top must deliver; the top buffers the clock pins of
-the two outer lanes; and flat analysis joins each lane's SPEF to the top's
-without losing the coupling on lane port nodes.
+Against release 1.2, each clock domain takes the other domain's reset only
+through a two-flop synchronizer on its own clock, cleared by its own reset.
+The reset synchronizers' outputs fall asynchronously, and the self-test
+controller, the march engines and the APB registers used to sample them as
+data, so a reset that fell just before an edge could split a register: an
+APB reset during a march could leave the binner with `hub_ready` low until
+`rst_n`. The reset crossing test (`tests/reset_crossing`, run
+reset_crossing_1) lets both resets fall at every phase of a self-test and of
+the crossing APB writes, splits each register that samples the other
+domain's reset at random, and fails on the RTL before the change. APB
+transfers start from the fifth `pclk` edge after `presetn` rises. The top
+was rebuilt from synthesis for it, and its ECO stage hangs the clone of a
+far clock load one tree level up and gives a leftover antenna pin its own
+diode (runs/binner_route_7.rst).
 
-1.2 contains the RTL, testbenches and reference model, the constraints of
-both levels in all three modes, the flow with its hook and ECO scripts, the
-routed top with four lane instances and eight SRAMs, and the hand-off
-targets (`make handoff`: GDS, netlists, SPEF per corner, lane LEF and Liberty,
-port budgets, stand-alone SDC per mode, scan and self-test description). It
-does not meet the skew budgets at ss (below, under open items).
+The repository contains the RTL, testbenches and reference model, the
+constraints of both levels in all three modes, the flow with its hook and
+ECO scripts, the routed top with four lane instances and eight SRAMs, and
+the hand-off targets (`make handoff`: GDS, netlists, SPEF per corner, lane
+LEF and Liberty, port budgets, stand-alone SDC per mode, scan and self-test
+description). It does not meet the skew budgets at ss (below, under open
+items).
 
 ## Targets and results
 
@@ -55,38 +57,41 @@ typical Liberty view with a 10% derate and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels under the release bars: lane 29 checks, top 31 checks, DRC and LVS clean | signoff_lane_11, signoff_binner_11 |
-| core clock, setup at ss | 12.0 ns, slack at least 0 | lane +0.160 ns; top +0.272 ns in every mode | signoff_lane_11, signoff_binner_11 |
-| hold and removal at ss and ff | slack at least 0 | lane +0.048 ns; top +0.070 ns | signoff_lane_11, signoff_binner_11 |
-| flat timing, both levels, 3 modes, ss and ff | no violation | met in every mode and corner: setup +0.272 ns at ss, hold +0.064 ns at ff | `scripts/flat_timing.tcl` in own_checks_11 |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels: lane 28 checks, top 30 checks (the record written, not compared), DRC and LVS clean | signoff_lane_12, signoff_binner_12 |
+| core clock, setup at ss | 12.0 ns, slack at least 0 | lane +0.160 ns; top +0.194 ns in every mode | signoff_lane_12, signoff_binner_12 |
+| hold and removal at ss and ff | slack at least 0 | lane +0.048 ns; top +0.031 ns (`shift` at ff) | signoff_lane_12, signoff_binner_12 |
+| flat timing, both levels, 3 modes, ss and ff | no violation | met in every mode and corner: setup +0.194 ns at ss, hold +0.064 ns at ff | `scripts/flat_timing.tcl` in own_checks_12 |
 | throughput | at least 3,600 tiles per 1,000 cycles | 3,965 | bench run `test=workload` |
-| lane size | 16,000 cells (ceiling 32,000) | 21,405 after synthesis, six edge evaluators | signoff_lane_11 |
-| top size | 15,000 cells (ceiling 30,000) | 26,426 of its own after synthesis | signoff_binner_11 |
-| outline (locked goals) | lane at most 373,600 um2, top at most 6,480,000 um2 | lane 715.3 x 522.24 um (373,558 um2, 53.5% routed); top 3,600 x 1,800 um | signoff_lane_11, signoff_binner_11 |
-| routing | no overflow, no DRC marker | both levels DRC and LVS clean; 0 router violations after the top's ECO | signoff_lane_11, signoff_binner_11 |
-| slew, capacitance, clock pin slew | Liberty and SDC limits | none over; top clock pin slew 116 ps at tt (limit 150) | signoff_binner_11 |
-| scan | at most 32 chains, shortest at least 90% of longest | 24 chains of 751 to 754 registers; shift passes through every chain on the final netlists | `scripts/check_scan.tcl`, `tests/scan_shift/run.sh` in own_checks_11 |
-| skew | 150 ps in a lane, 300 ps flat | lane 270 ps at ss (miss), 143 at tt, 101 at ff; top 641 ps at ss (miss), 190 at ff; flat 641 ps at ss (miss) and 200 at ff | `scripts/clock_skew.tcl` in own_checks_11 (lane at tt by hand on lane_route_4) |
-| port register skew | within 0.5 ns of the mean | 0.286 ns at most | signoff_binner_11 |
-| IR drop in BIST (6 mW per SRAM) | 2% top, 1% lane | top 0.32% (VSS), lane 0.022%, 0.34% both | `scripts/ir_drop.tcl` in own_checks_11 |
-| bench and coverage | every run passes, 90% of lines and branches | every run passes at both levels: the lane's own testbench (eight runs) and the top's testbench (twelve runs, among them two fault-injection runs and a cycle-timing run); 100% of lines and branches at each level by its own bench alone | signoff_lane_11, signoff_binner_11 |
+| lane size | 16,000 cells (ceiling 32,000) | 21,405 after synthesis, six edge evaluators | signoff_lane_12 |
+| top size | 15,000 cells (ceiling 30,000) | 26,397 of its own after synthesis | signoff_binner_12 |
+| outline (locked goals) | lane at most 373,600 um2, top at most 6,480,000 um2 | lane 715.3 x 522.24 um (373,558 um2, 53.5% routed); top 3,600 x 1,800 um | signoff_lane_12, signoff_binner_12 |
+| routing | no overflow, no DRC marker | both levels DRC and LVS clean; 0 router violations and 0 antenna violations after the top's ECO | signoff_lane_12, signoff_binner_12 |
+| slew, capacitance, clock pin slew | Liberty and SDC limits | none over; top clock pin slew 122 ps (limit 150) | signoff_binner_12 |
+| scan | at most 32 chains, shortest at least 90% of longest | 24 chains of 752 to 754 registers; shift passes through every chain on the final netlists | `scripts/check_scan.tcl`, `tests/scan_shift/run.sh` in own_checks_12 |
+| skew | 150 ps in a lane, 300 ps flat | lane 270 ps at ss (miss), 143 at tt, 101 at ff; top 633 ps at ss (miss), 215 at ff; flat 633 ps at ss (miss) and 215 at ff | `scripts/clock_skew.tcl` in own_checks_12 (lane at tt by hand on lane_route_4) |
+| port register skew | within 0.5 ns of the mean | 0.378 ns at most | signoff_binner_12 |
+| IR drop in BIST (6 mW per SRAM) | 2% top, 1% lane | top 0.27% (VSS), lane 0.022%, 0.29% both | `scripts/ir_drop.tcl` in own_checks_12 |
+| bench and coverage | every run passes, 90% of lines and branches | every run passes at both levels: the lane's own testbench (eight runs) and the top's testbench (twelve runs, among them two fault-injection runs and a cycle-timing run); 100% of lines and branches at each level by its own bench alone | signoff_lane_12, signoff_binner_12 |
 | self-test | March C- finds every fault that it can | 18 of 18 faults on port 0 and 15 of 15 on port 1 found, each on its own macro; a read-port address that holds the last word read is a known blind spot of March C- and is run as such | bench runs `test=selftest_fault` |
-| mutants | 26 of 30 and 14 of 20 | top 27 of 30 and 17 of 20; lane 28 of 30 and 18 of 20 by its own testbench alone, which is what a release counts | signoff_binner_11, signoff_lane_11 |
-| four-state reset | no control output unknown | pass | `tests/reset_xcheck/run.sh` in own_checks_11 |
-| lane views against flat timing | (own target) 25 ps through every lane port group | 0 of 80 rows over at ss (setup and hold), ff and tt (hold); largest -0.007 ns | `scripts/view_match.tcl` in own_checks_11 |
-| power in the workload | (no limit) | lane 16.7 mW with the activity of its own testbench; top 188.7 mW in the workload with four lanes and 4 mW per SRAM (estimate) | signoff_lane_11, signoff_binner_11 |
+| mutants | 26 of 30 and 14 of 20 | top 27 of 30 and 17 of 20; lane 28 of 30 and 18 of 20 by its own testbench alone, which is what a release counts | signoff_binner_12, signoff_lane_12 |
+| four-state reset | no control output unknown | pass | `tests/reset_xcheck/run.sh` in own_checks_12 |
+| resets across the clock domains | (own target) no register samples the other domain's reset unsynchronized | 590 cases pass: both resets at every phase of a bank0 self-test and of APB writes to `ERROR` and `BIST_START`, with the sampling registers split at random | `tests/reset_crossing/run.sh` in own_checks_12, reset_crossing_1 |
+| lane views against flat timing | (own target) 25 ps through every lane port group | 0 of 80 rows over at ss (setup and hold), ff and tt (hold); largest +0.011 ns | `scripts/view_match.tcl` in own_checks_12 |
+| power in the workload | (no limit) | lane 16.7 mW with the activity of its own testbench; top 189.0 mW in the workload with four lanes and 4 mW per SRAM (estimate) | signoff_lane_12, signoff_binner_12 |
 
 ## What is closed and what is open
 
-Closed: both levels pass the sign-off command under the release bars
-(runs/release_4.rst), with setup, hold, slew, capacitance, clock pin slew,
-antennas, DRC and LVS clean, and flat timing across both levels meets in all
-three modes at ss and ff. The lane's timing views match flat timing through
-every port group of the four lane copies within 25 ps (runs/view_match_3.rst,
-runs/binner_route_5.rst). The lane's port budgets, derived again from the
-final top, are at least as strict as what the top delivers on every port
-(runs/port_budgets_2.rst). The flat skew at ff meets its 300 ps since the
-top's far leaf got its own branch buffer (runs/binner_route_6.rst).
+Closed: both levels pass the sign-off command (signoff_lane_12,
+signoff_binner_12), with setup, hold, slew, capacitance, clock pin slew,
+port register skew, antennas, DRC and LVS clean, and flat timing across both
+levels meets in all three modes at ss and ff. Each clock domain takes the
+other domain's reset through a synchronizer of its own, and the reset
+crossing test passes (runs/reset_crossing_1.rst). The lane's timing views
+match flat timing through every port group of the four lane copies within
+25 ps (own_checks_12; runs/view_match_3.rst). The lane's port budgets,
+derived from binner_route_5, are at least as strict as what that top
+delivers on every port (runs/port_budgets_2.rst); they were not derived
+again from binner_route_7. The flat skew at ff meets its 300 ps.
 Earlier: the lane's own testbench as its sign-off bench
 (runs/lane_bench_2.rst), the pool0 read path and the scripted ECO stage
 (runs/binner_route_3.rst), the structure and crossing lists, macros and LVS
@@ -97,27 +102,34 @@ Open, each with its figure and cause in `signoff/pending` or its run record:
 
 - Skew at ss: 270 ps inside the lane (three attempts; the best trial,
   176 ps, cost 107 ps of setup and was not adopted,
-  runs/lane_clock_trial_3.rst), and 641 ps over the top's sinks and flat.
+  runs/lane_clock_trial_3.rst), and 633 ps over the top's sinks and flat.
   The top's tree is the tree builder's without the planned trunk up the
-  lane channel (runs/binner_clock_trials.rst). Its latest sink is still the
-  second release stage of `u_core_reset`, 0.29 ns after the mean, and its
-  earliest the lockup latch `scan_lockup_18_0`, timed on the falling edge of
-  `clk`. Flat timing meets in spite of it.
+  lane channel (runs/binner_clock_trials.rst). Its latest sink is
+  `u_apb_registers/end_toggle`, 0.38 ns after the mean, and its earliest
+  the lockup latch `scan_lockup_18_0`, timed on the falling edge of `clk`.
+  Flat timing meets in spite of it.
 - The VSS rail of the first row above the lanes has no via stacks over the
   lanes: the lanes' PDN halo stops the met4 straps 0.1 um into the rail, so
   four 760 um spans are fed only at the lane channels. It sets the top's
-  worst VSS drop in self-test, 5.7 mV (0.32%) against a 2% budget, and
-  would reach the budget at about 0.7 mA in the middle of a span, against
-  0.39 mA now (runs/ir_spot_1.rst). A lane PDN halo of 7.5 um in y brought
+  worst VSS drop in self-test, 4.8 mV (0.27%) against a 2% budget
+  (own_checks_12). On binner_route_5 it was 5.7 mV, and the budget would be
+  reached at about 0.7 mA in the middle of a span, against 0.39 mA there
+  (runs/ir_spot_1.rst). A lane PDN halo of 7.5 um in y brought
   the drop to 0.38 mV in a trial, but the top rebuilt on it missed hold in
   `shift` by up to 0.054 ns and was not adopted
   (runs/binner_halo_trial_1.rst).
 - The ECO's clone rule picks the hold endpoints before it clones, and it
   takes any clock tree buffer, the macro tree's included. On the rebuilt
-  top of that trial it cloned two macro-tree buffers, and the hold misses
-  that followed were not traced to them or ruled out.
+  top of the halo trial it cloned two macro-tree buffers, and the hold
+  misses that followed were not traced to them or ruled out.
+- The sign-off command's crossing check sees a synchronizer behind a reset
+  synchronizer as a path inside one clock, so it does not judge how a
+  domain takes the other domain's reset. The top's reset entries name the
+  synchronizers in their reasons, and the reset crossing test stands in.
+- Hold at the top in `shift` at ff is +0.031 ns, against +0.070 ns on
+  binner_route_6.
 - Surviving mutants, above the bars but without a test that kills them:
-  lane 1, 30, 103 and 109 (runs/lane_bench_2.rst), top 12, 22, 26, 93, 95
+  lane 1, 30, 103 and 109 (runs/lane_bench_2.rst), top 12, 22, 32, 93, 95
   and 105, as the sign-off report lists them.
 
 Pictures and excerpts in `runs/`: the routed top (above) and lane, the
@@ -125,8 +137,8 @@ placement coloured by unit and the clock tree of each level
 (`*_place.png`, `*_clock.png`, from earlier runs of the same floorplan), the
 ten worst setup and hold paths of each level and flat in every mode and
 corner (`worst_paths_*.txt`) and the skew tables (`skew_tables.txt`),
-generated by `scripts/run_excerpts.sh` from signoff_lane_11,
-signoff_binner_11 and own_checks_11.
+generated by `scripts/run_excerpts.sh` from signoff_lane_12,
+signoff_binner_12 and own_checks_12.
 
 ## Tools
 
@@ -144,15 +156,19 @@ The test command, run by CI:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on both levels (the lane's with its own testbench and the top's), the
-four-state reset check and its bad input, the lane through global placement with the floorplan and scan checks, the scan shift
-through every lane chain, `signoff run --early` on the placed lane and on the
+four-state reset check and the reset crossing test with their bad inputs,
+the lane through global placement with the floorplan and scan checks, the
+scan shift through every lane chain, `signoff run --early` on the placed lane and on the
 synthesized top, and the bad inputs of the shift test and the skew script
 (29 minutes on 15 cores for commit `051afc7`).
 
 `make signoff` builds both levels to GDS from a clean checkout (the top on
 the routed lane's views), runs `signoff run` on each level and then
 `scripts/own_checks.sh`, the project's own checks: floorplan and scan targets,
-scan shift through every chain, the four-state reset check, clock skew per
+scan shift through every chain, the four-state reset check, the reset
+crossing test (both resets at every phase of a self-test and of the crossing
+writes, with each register that samples the other domain's reset split at
+random between the old and the new level), clock skew per
 level and flat, flat timing across both levels in all three modes, the lane's
 timing views against flat timing, IR drop with every SRAM marching, and the
 lane's utilization. From an empty build folder it took 118 minutes in
@@ -168,6 +184,23 @@ and rerun only when the content of their inputs changes: `make lane-synth`,
 `lane-floorplan`, `lane-place`, `lane-cts`, `lane-route`, `lane-final`,
 `lane-views`, then the same for `binner`. `build/` holds every result and is
 never committed.
+
+## Trials outside the flow
+
+`runs/trials/` keeps scripts and patches of trials and of earlier ECO forms
+that neither the flow nor CI runs. A patch applies to the commit below, and a
+script runs on the databases that the flow builds at that commit. Each run
+record says how it was run.
+
+| file | commit | record |
+|---|---|---|
+| `cts_stage_clone.patch` | `b63ef3f` | binner_route_6 |
+| `lane_halo.patch` | `ac1e552` | binner_halo_trial_1 |
+| `leaf_fix.tcl` | `fa449c2` | binner_leaf_trial_1 |
+| `flat_spef_order.tcl`, `lane_view_probe.tcl`, `lane_views_c.tcl`, `view_path_compare.tcl`, `lane_pin_slews.tcl` | `dbbbcc4` | view_match_2 |
+| `lane_clock_buffers.tcl`, `lane_clock_pins.tcl`, `lane_views_rcx.tcl`, `view_match_table.sh` | `865d0f3` | lane_clock_pin_trial_1 |
+| `lane_cts_leaf_sizing.tcl` | `fe8c622` | lane_clock_trial_3 |
+| `dev_views_c_lane_clock_pins.patch` | `1b5e768` | binner_dev_1 |
 
 ## Layout
 
