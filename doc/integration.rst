@@ -15,11 +15,11 @@ registers, self-test and resets are specified in *Bentong-BIN interface*, the
 floorplan and budgets in *Bentong-BIN implementation plan*, and the scan and
 self-test for the test group in *Bentong-BIN scan and self-test*.
 
-The sign-off command passes both levels under the release bars
-(``signoff_lane_11``, ``signoff_binner_11``, release 1.2), and the clock skew
-misses its budget (see Known limits and open items). The views and figures
-below come from the routed lane of run ``lane_route_4`` and the routed top of
-run ``binner_route_6`` after its ECO stage.
+The sign-off command passes both levels (``signoff_lane_12`` and
+``signoff_binner_12``, run with ``--record`` and not under the release bars),
+and the clock skew misses its budget (see Known limits and open items). The
+views and figures below come from the routed lane of run ``lane_route_4`` and
+the routed top of run ``binner_route_7`` after its ECO stage.
 Every figure that rests on the SRAMs' typical Liberty view is an estimate.
 
 Hand-off views
@@ -162,8 +162,8 @@ channel between ``u_lane1`` and ``u_lane2``, and ``pclk`` at x = 1,583.6 um.
 The insertion delay below is the mean propagated clock arrival at the top's
 own registers in ``func``, and a lane register sees the top's arrival at the
 lane's clock pin plus the lane's own insertion delay. Figures at ss and ff
-are from the own checks of release 1.2 (``own_checks_11``) and those at tt
-from ``scripts/clock_skew.tcl`` run on the same databases.
+are from the own checks ``own_checks_12`` and those at tt from
+``scripts/clock_skew.tcl`` run on the same sign-off netlists and parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -175,20 +175,20 @@ from ``scripts/clock_skew.tcl`` run on the same databases.
      - ff_n40C_1v95
      - skew at ss
    * - ``clk``, top
-     - 4.673 ns
-     - 2.572 ns
-     - 1.693 ns
-     - 641 ps
+     - 4.731 ns
+     - 2.591 ns
+     - 1.706 ns
+     - 633 ps
    * - ``pclk``, top
-     - 1.533 ns
-     - 0.849 ns
-     - 0.560 ns
-     - 66 ps
+     - 1.384 ns
+     - 0.754 ns
+     - 0.500 ns
+     - 133 ps
    * - ``clk`` at the four lane clock pins
-     - 2.736 to 2.798 ns
-     - 1.477 to 1.515 ns
-     - 0.965 to 0.990 ns
-     - 62 ps between pins
+     - 3.018 to 3.036 ns
+     - 1.624 to 1.638 ns
+     - 1.065 to 1.076 ns
+     - 18 ps between pins
    * - ``clk``, inside the lane
      - 2.382 ns
      - 1.317 ns
@@ -198,8 +198,8 @@ from ``scripts/clock_skew.tcl`` run on the same databases.
 The lane's timing views assume a clock transition at its ``clk`` pin of
 0.13 ns at ss, 0.08 ns at tt and 0.06 ns at ff. The top buffers every lane
 clock pin that is more than 50 um from its driver with a ``clkbuf_16`` just
-outside the lane. At ss the top delivers 0.123 ns at ``u_lane0``,
-``u_lane2`` and ``u_lane3`` and 0.145 ns at ``u_lane1``, whose slower edge
+outside the lane. At ss the top delivers 0.123 to 0.124 ns at ``u_lane0``,
+``u_lane2`` and ``u_lane3`` and 0.142 ns at ``u_lane1``, whose slower edge
 the views leave out (a few picoseconds, within the 25 ps that the views are
 held to).
 
@@ -279,15 +279,15 @@ Power
      - power at tt_025C_1v80
      - basis
    * - ``func``
-     - 188.7 mW
+     - 189.0 mW
      - the top's workload bench run with its own activity, each lane at
        the 16.7 mW of the lane's own bench and the SRAMs at their Liberty
-       power (``signoff_binner_11``)
+       power (``signoff_binner_12``)
    * - ``bist``
-     - 402.6 mW
+     - 402.3 mW
      - every SRAM marching at 6 mW, every other net at the default activity
-       of 0.1 (top cells 78.8 mW, each lane 68.9 mW); the bound that the IR
-       drop analysis uses (``own_checks_11``)
+       of 0.1 (top cells 78.5 mW, each lane 68.9 mW); the bound that the IR
+       drop analysis uses (``own_checks_12``)
    * - ``shift``
      - not measured
      -
@@ -308,46 +308,50 @@ the block is handed over from its best routed databases while they are open.
    * - item
      - state
    * - clock skew
-     - 270 ps inside the lane at ss against 150 ps, and 641 ps over the
-       top's own sinks and flat against 300 ps (190 and 200 ps at ff,
+     - 270 ps inside the lane at ss against 150 ps, and 633 ps over the
+       top's own sinks and flat against 300 ps (215 ps for both at ff,
        within). The top's tree has no planned trunk yet. Its latest sink,
-       the second release stage of ``u_core_reset``, comes 0.29 ns after
-       the mean, and its earliest, the lockup latch ``scan_lockup_18_0``,
-       is timed on the falling edge of ``clk``. A trial with sized leaf
-       buffers took the lane to 176 ps at the cost of 107 ps of setup and
-       was not adopted. Flat timing meets in every mode and corner with it.
+       ``u_apb_registers/end_toggle``, comes 0.38 ns after the mean, and
+       its earliest, the lockup latch ``scan_lockup_18_0``, is timed on the
+       falling edge of ``clk``. A trial with sized leaf buffers took the
+       lane to 176 ps at the cost of 107 ps of setup and was not adopted.
+       Flat timing meets in every mode and corner with it.
    * - lane port budgets
      - the lane is built against budgets derived from ``binner_route_3``.
-       Derived again from ``binner_route_5`` (the same routed top as
-       ``binner_route_6`` before its ECO) they are looser on every port
-       (the earliest inputs 0.21 to 0.36 ns later, ``cmd_ready`` 9.86 ns
-       against 8.67 ns), so the lane as built covers the top as built (run
-       ``port_budgets_2``). A chip that moves the lanes' clock against the
-       top's must derive them again with ``scripts/port_budgets.sh``.
+       Derived again from ``binner_route_7`` with its sign-off parasitics,
+       they are at least as loose on every port but ``link_grant_valid``
+       (the other earliest inputs 0.01 to 0.21 ns later, ``cmd_ready``
+       9.18 ns against 8.67 ns). The top delivers ``link_grant_valid`` as
+       early as -0.37 ns against the lane's -0.34 ns, so the lane's own
+       hold timing of that input is about 0.03 ns optimistic (run
+       ``port_budgets_3``). Flat timing
+       of both netlists meets hold with it (+0.064 ns at ff). A chip that
+       moves the lanes' clock against the top's must derive them again
+       with ``scripts/port_budgets.sh``.
    * - lane timing views
      - the Liberty views agree with flat timing through every port group of
        the four lane copies within 25 ps, in setup at ss and in hold at ss,
-       ff and tt (``scripts/view_match.tcl`` in ``own_checks_11``). They hold
+       ff and tt (``scripts/view_match.tcl`` in ``own_checks_12``). They hold
        for clock edges at the lane's ``clk`` pin no slower than the
        transitions above.
    * - supply grid above the lanes
      - the VSS rail of the first cell row above the lanes has no via stacks
        over the lanes, so its four 760 um spans are fed only at the lane
        channels and the block's ends. It sets the top's worst VSS drop in
-       self-test, 5.7 mV (0.32%) against 2%, and would reach 2% at about
-       0.7 mA drawn near the middle of a span (0.39 mA now, run
-       ``ir_spot_1``). A lane PDN halo of 7.5 um in y fixes it (0.38 mV in
-       run ``binner_halo_trial_1``), but the top rebuilt on it does not yet
-       meet hold in ``shift``.
+       self-test, 4.8 mV (0.27%) against 2%, and would reach 2% at about
+       0.7 mA drawn near the middle of a span (at most 0.39 mA in run
+       ``ir_spot_1``, not measured on ``binner_route_7``). A lane PDN halo
+       of 7.5 um in y fixes it (0.38 mV in run ``binner_halo_trial_1``),
+       but the top rebuilt on it does not yet meet hold in ``shift``.
    * - size
-     - the top's own logic is 26,426 cells after synthesis against the estimate of 15,000,
+     - the top's own logic is 26,397 cells after synthesis against the estimate of 15,000,
        and the lane 21,405 against 16,000
    * - top views
      - no abstract or timing model of the top is produced yet
    * - constraints
      - check_setup on the top's ``func`` and ``bist`` constraints reports
        ``rst_n`` and ``presetn`` without an input delay (they are bounded by
-       a maximum delay instead) and 75 APB clock pins reached by both
+       a maximum delay instead) and 79 APB clock pins reached by both
        ``clk`` and ``pclk``, and on ``shift`` ``pclk`` without an input delay
    * - SRAM timing
      - the macros have a typical Liberty view only, derated by 10%

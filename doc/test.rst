@@ -13,7 +13,7 @@ and supplies in *Bentong-BIN integration notes*.
 The chain lists, lockup latches, unscanned cells and self-test timings are
 generated from the routed databases and a bench run, and are delivered with
 the block (section Generated files). The figures below come from the routed
-lane and top of runs ``lane_route_4`` and ``binner_route_6`` (the top after its
+lane and top of runs ``lane_route_4`` and ``binner_route_7`` (the top after its
 ECO stage).
 
 Scan
@@ -102,28 +102,28 @@ and under each instance's name in ``scan_order_binner.txt``.
      - lane chain 3
      - 753
      - none
-   * - 16, 17, 19, 20
+   * - 16, 17
      - top
-     - 752 each
+     - 753 each
      - none
    * - 18
      - top
-     - 752
+     - 753
      - two, around the APB registers
-   * - 21, 22, 23
+   * - 19 to 23
      - top
-     - 751 each
+     - 752 each
      - none
 
-That is 3,015 registers in each lane and 6,013 in the top, 18,073 in all. The
-shortest chain is 99.6% of the longest.
+That is 3,015 registers in each lane and 6,019 in the top, 18,079 in all. The
+shortest chain is 99.7% of the longest.
 
 Lockup latches
 ~~~~~~~~~~~~~~
 
 In scan the APB registers are clocked through the test clock mux, well ahead
-of the core registers. The flow keeps all 74 registers on the APB clock tree
-together in chain 18, at positions 12 to 85, and puts a lockup latch (``sky130_fd_sc_hd__dlxtn_1``)
+of the core registers. The flow keeps all 78 registers on the APB clock tree
+together in chain 18, at positions 10 to 87, and puts a lockup latch (``sky130_fd_sc_hd__dlxtn_1``)
 at each crossing between the two trees. Each latch is open while the clock of
 the register before it is low, so the register after it still sees the old
 bit at the edge that launches the new one, however late its own clock comes.
@@ -136,11 +136,12 @@ bit at the edge that launches the new one, however late its own clock comes.
      - after
      - before
    * - ``scan_lockup_18_0``
-     - ``error_pop`` (core tree)
-     - ``u_apb_registers/u_ready_sync/sync_stage[1]`` (APB tree)
+     - ``u_apb_registers/error_bits[2]`` (core tree)
+     - ``u_apb_registers/g_error_sync[2].u_error_sync/sync_stage[0]``
+       (APB tree)
    * - ``scan_lockup_18_1``
-     - ``u_apb_registers/command_data[0]`` (APB tree)
-     - ``u_bist_controller/bist_done[4]`` (core tree)
+     - ``u_apb_registers/prdata[0]`` (APB tree)
+     - ``u_apb_registers/error_bits[1]`` (core tree)
 
 The latches hold no state of their own and add no shift cycle.
 
@@ -166,17 +167,18 @@ What is not scanned
      - Integrated clock gates, held open by ``scan_en`` in shift and
        driven by their functional enable in capture.
 
-There are no other unscanned flip-flops or latches. The 14 synchronizer
-first stages of the top (ten two-flop synchronizers in the APB registers and
-the first stage of each of the four reset synchronizers) are scan registers,
-but no chain starts or ends on one, so the scan ports are timed against the
-core tree alone. They are marked in ``scan_order_binner.txt``.
+There are no other unscanned flip-flops or latches. The 16 synchronizer
+first stages of the top (ten two-flop synchronizers in the APB registers, the
+first stage of each of the four reset synchronizers and of the two
+synchronizers that give each domain its view of the other reset) are scan
+registers, but no chain starts or ends on one, so the scan ports are timed
+against the core tree alone. They are marked in ``scan_order_binner.txt``.
 
 The macros' outputs are unknown to ATPG. 64 registers behind each macro
 capture them (the collar's port 1 capture register and the march engine's
 read register), 512 in all, and ATPG must mask them in capture or model the
 macros. They are listed in ``scan_macro_captures.csv``. These two counts are
-taken from the RTL, and the routed top of ``binner_route_6`` holds the same
+taken from the RTL, and the routed top of ``binner_route_7`` holds the same
 512.
 
 Shift simulation
@@ -202,12 +204,12 @@ register of its chain lengths, and the lane's own netlist is shifted by
      - result
    * - lane
      - routed lane (``6_final.odb``)
-     - ``lane_route_4``, own checks ``own_checks_11``
+     - ``lane_route_4``, own checks ``own_checks_12``
      - 4 chains of 753 to 754 registers shifted, pass
    * - binner
      - routed top after its ECO (``eco/6_final.odb``)
-     - ``binner_route_6`` and its ECO, own checks ``own_checks_11``
-     - 24 chains of 751 to 754 registers shifted in 1,540 cycles, pass
+     - ``binner_route_7`` and its ECO, own checks ``own_checks_12``
+     - 24 chains of 752 to 754 registers shifted in 1,540 cycles, pass
 
 Memory self-test
 ----------------
@@ -458,8 +460,8 @@ all.
    * - run
      - worst drop, top
      - worst drop, lane
-   * - ``binner_route_6`` with its ECO, own checks ``own_checks_11``
-     - 0.32% on VSS (5.7 mV), 0.027% on VDD
+   * - ``binner_route_7`` with its ECO, own checks ``own_checks_12``
+     - 0.27% on VSS (4.8 mV), 0.016% on VDD
      - 0.022% on VSS, 0.017% on VDD
 
 Generated files

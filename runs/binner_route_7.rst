@@ -102,4 +102,4 @@ lockup latch ``scan_lockup_18_0``. Setup fell from +0.272 to +0.194 ns, on
 +0.031 ns in ``shift`` at ff; both are the rebuilt top's own, since the
 first ECO form gave +0.227 and +0.030 ns on the same base. The own checks
 of the second form were stopped when the third started. The port budgets
-were not derived again from this top.
+derived again from this top are in ``port_budgets_3``.

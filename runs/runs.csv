@@ -94,3 +94,4 @@ signoff_lane_12,2026-12-25,lane,signoff --record on the lane rebuilt in an empty
 binner_route_7,2026-12-25,binner,top from synthesis at 4332c24 (reset view synchronizers); first ECO (clone on the parent net) failed sign-off on port skew 0.541 ns and an unmatched crossing entry; second (clone one tree level up) on an antenna ratio 993/400 of net8796; third (a diode per leftover antenna pin; flow of 9ce3c3c) SIGNOFF PASS; port skew 0.378 ns; top skew 633/215 ps,0.194,0.000,0.031,0,0,372744,26397 synthesized
 signoff_binner_12,2026-12-25,binner,signoff --record on binner_route_7: SIGNOFF PASS (30 checks); port skew 0.378 ns; mutants 27/30 and 17/20,0.194,0.000,0.031,0,0,372744,26397 synthesized
 own_checks_12,2026-12-25,both,own checks on binner_route_7: all pass but skew (lane 270 top 633 flat 633 ps at ss; flat 215 at ff within); flat timing +0.194/+0.064; view_match 0/80 over 25 ps (largest +0.011); IR 0.289% both; reset crossing 590 cases,0.194,0.000,0.064,,,,
+port_budgets_3,2026-12-25,both,scripts/port_budgets.sh on lane_route_4's rebuild and binner_route_7 into a scratch file: link_grant_valid arrives 0.03 ns earlier than the lane's budget (-0.37 against -0.34 ns); every other port within; flat hold met (+0.064 ns); sdc/lane/budgets.tcl unchanged,,,,,,,

@@ -88,10 +88,8 @@ levels meets in all three modes at ss and ff. Each clock domain takes the
 other domain's reset through a synchronizer of its own, and the reset
 crossing test passes (runs/reset_crossing_1.rst). The lane's timing views
 match flat timing through every port group of the four lane copies within
-25 ps (own_checks_12; runs/view_match_3.rst). The lane's port budgets,
-derived from binner_route_5, are at least as strict as what that top
-delivers on every port (runs/port_budgets_2.rst); they were not derived
-again from binner_route_7. The flat skew at ff meets its 300 ps.
+25 ps (own_checks_12; runs/view_match_3.rst). The flat skew at ff meets its
+300 ps.
 Earlier: the lane's own testbench as its sign-off bench
 (runs/lane_bench_2.rst), the pool0 read path and the scripted ECO stage
 (runs/binner_route_3.rst), the structure and crossing lists, macros and LVS
@@ -126,6 +124,10 @@ Open, each with its figure and cause in `signoff/pending` or its run record:
   synchronizer as a path inside one clock, so it does not judge how a
   domain takes the other domain's reset. The top's reset entries name the
   synchronizers in their reasons, and the reset crossing test stands in.
+- The lane's port budgets, derived again from binner_route_7, cover the
+  top on every port but `link_grant_valid`, which arrives 0.03 ns earlier
+  than the lane allows for (runs/port_budgets_3.rst). Flat timing meets
+  hold there; the lane was not rebuilt against the new budgets.
 - Hold at the top in `shift` at ff is +0.031 ns, against +0.070 ns on
   binner_route_6.
 - Surviving mutants, above the bars but without a test that kills them:
