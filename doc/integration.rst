@@ -15,9 +15,10 @@ registers, self-test and resets are specified in *Bentong-BIN interface*, the
 floorplan and budgets in *Bentong-BIN implementation plan*, and the scan and
 self-test for the test group in *Bentong-BIN scan and self-test*.
 
-The sign-off command passes both levels (``signoff_lane_12`` and
-``signoff_binner_12``, run with ``--record`` and not under the release bars),
-and the clock skew misses its budget (see Known limits and open items). The
+The sign-off command passes both levels under the release bars
+(``signoff_lane_13``, ``signoff_binner_13``, release 1.3, on databases
+bit-identical to those of ``signoff_lane_12`` and ``signoff_binner_12``), and
+the clock skew misses its budget (see Known limits and open items). The
 views and figures below come from the routed lane of run ``lane_route_4`` and
 the routed top of run ``binner_route_7`` after its ECO stage.
 Every figure that rests on the SRAMs' typical Liberty view is an estimate.

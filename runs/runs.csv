@@ -95,3 +95,7 @@ binner_route_7,2026-12-25,binner,top from synthesis at 4332c24 (reset view synch
 signoff_binner_12,2026-12-25,binner,signoff --record on binner_route_7: SIGNOFF PASS (30 checks); port skew 0.378 ns; mutants 27/30 and 17/20,0.194,0.000,0.031,0,0,372744,26397 synthesized
 own_checks_12,2026-12-25,both,own checks on binner_route_7: all pass but skew (lane 270 top 633 flat 633 ps at ss; flat 215 at ff within); flat timing +0.194/+0.064; view_match 0/80 over 25 ps (largest +0.011); IR 0.289% both; reset crossing 590 cases,0.194,0.000,0.064,,,,
 port_budgets_3,2026-12-25,both,scripts/port_budgets.sh on lane_route_4's rebuild and binner_route_7 into a scratch file: link_grant_valid arrives 0.03 ns earlier than the lane's budget (-0.37 against -0.34 ns); every other port within; flat hold met (+0.064 ns); sdc/lane/budgets.tcl unchanged,,,,,,,
+release_5,2026-12-25,both,clean checkout with an empty build folder (1f827c0 to the top's final stage; 9ce3c3c for the ECO; 9e57f87 for sign-off): databases bit-identical to binner_route_7; signoff --release PASS at both levels; own checks fail on skew only; handoff-collect complete,,,,,,,
+signoff_lane_13,2026-12-25,lane,signoff --release in release_5: SIGNOFF PASS (29 checks incl. record); mutants 28/30 and 18/20,0.160,,0.048,0,0,189194,21405 synthesized
+signoff_binner_13,2026-12-25,binner,signoff --release in release_5: SIGNOFF PASS (31 checks incl. record levels DRC LVS antenna); port skew 0.378 ns; mutants 27/30 and 17/20,0.194,0.000,0.031,0,0,372744,26397 synthesized
+own_checks_13,2026-12-25,both,own checks in release_5: all pass but skew (lane 270 top 633 flat 633 ps at ss; flat 215 at ff within); flat timing +0.194/+0.064; view_match 0/80 over 25 ps; IR 0.289% both; reset crossing pass,0.194,0.000,0.064,,,,

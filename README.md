@@ -12,19 +12,22 @@ over APB, and scan. It is implemented in sky130hd with OpenROAD-flow-scripts.
 
 ![Routed top level (binner_route_7 with its ECO)](runs/binner_route.png)
 
-## State of the design
+## Release 1.3
 
-The figures below come from run binner_route_7 and its sign-off: commit
-`4332c24` for the RTL, benches and constraints, with the flow of `9ce3c3c`
-(the ECO stage changed in between). Both levels were built from an empty
-build folder, and `make signoff-lane signoff-binner own-checks` then gave
-SIGNOFF PASS at both levels with the figures recorded (signoff_lane_12,
-signoff_binner_12) and every own check passing but skew (own_checks_12).
-The commits after `9ce3c3c` change only README, doc/, runs/ and the reasons
-in `signoff/pending`. Release 1.2 (tag `v1.2`, run release_4) is the last
-tagged release; the RTL has changed since.
+Release 1.3 is the commit tagged `v1.3`. Its figures come from run
+binner_route_7 and its sign-off: commit `4332c24` for the RTL, benches and
+constraints, with the flow of `9ce3c3c` (the ECO stage changed in between).
+Both levels were built from an empty build folder, and `make signoff-lane
+signoff-binner own-checks` then gave SIGNOFF PASS at both levels with the
+figures recorded (signoff_lane_12, signoff_binner_12) and every own check
+passing but skew (own_checks_12). The release run release_5 built both
+levels again on a clean checkout with an empty build folder, with databases
+bit-identical to binner_route_7's, and passed `signoff run --release` at
+both levels (signoff_lane_13, signoff_binner_13) with the same own-check
+figures (own_checks_13). The commits after `9e57f87` change only README,
+doc/, runs/ and the reasons in `signoff/pending`.
 
-Against release 1.2, each clock domain takes the other domain's reset only
+Against release 1.2 (tag `v1.2`), each clock domain takes the other domain's reset only
 through a two-flop synchronizer on its own clock, cleared by its own reset.
 The reset synchronizers' outputs fall asynchronously, and the self-test
 controller, the march engines and the APB registers used to sample them as
@@ -57,7 +60,7 @@ typical Liberty view with a 10% derate and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels: lane 28 checks, top 30 checks (the record written, not compared), DRC and LVS clean | signoff_lane_12, signoff_binner_12 |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels, DRC and LVS clean; under the release bars with the record compared: lane 29 checks, top 31 checks | signoff_lane_12, signoff_binner_12; release: signoff_lane_13, signoff_binner_13 |
 | core clock, setup at ss | 12.0 ns, slack at least 0 | lane +0.160 ns; top +0.194 ns in every mode | signoff_lane_12, signoff_binner_12 |
 | hold and removal at ss and ff | slack at least 0 | lane +0.048 ns; top +0.031 ns (`shift` at ff) | signoff_lane_12, signoff_binner_12 |
 | flat timing, both levels, 3 modes, ss and ff | no violation | met in every mode and corner: setup +0.194 ns at ss, hold +0.064 ns at ff | `scripts/flat_timing.tcl` in own_checks_12 |
@@ -81,8 +84,8 @@ typical Liberty view with a 10% derate and is an estimate.
 
 ## What is closed and what is open
 
-Closed: both levels pass the sign-off command (signoff_lane_12,
-signoff_binner_12), with setup, hold, slew, capacitance, clock pin slew,
+Closed: both levels pass the sign-off command under the release bars
+(runs/release_5.rst), with setup, hold, slew, capacitance, clock pin slew,
 port register skew, antennas, DRC and LVS clean, and flat timing across both
 levels meets in all three modes at ss and ff. Each clock domain takes the
 other domain's reset through a synchronizer of its own, and the reset
@@ -162,7 +165,8 @@ four-state reset check and the reset crossing test with their bad inputs,
 the lane through global placement with the floorplan and scan checks, the
 scan shift through every lane chain, `signoff run --early` on the placed lane and on the
 synthesized top, and the bad inputs of the shift test and the skew script
-(29 minutes on 15 cores for commit `051afc7`).
+(35 minutes on 15 cores for commit `9e57f87`, with a sign-off run sharing
+the machine).
 
 `make signoff` builds both levels to GDS from a clean checkout (the top on
 the routed lane's views), runs `signoff run` on each level and then
