@@ -17,7 +17,7 @@ On the RTL before the view synchronizers (commit 1c67075, applied by
 sample ``apb_reset_n_core`` (the self-test controller and all eight march
 engines) and 12 that sample ``core_reset_n_pclk`` (the APB handshake,
 command and status registers). The run failed in every group where the
-issue can arise::
+fault can arise::
 
    CROSSING FAIL presetn selftest edge 357: hub_ready still low 1500 cycles after the reset
    CROSSING FAIL presetn selftest edge 357: STATUS reads 00000002 once hub_ready is up, expected 00000001
