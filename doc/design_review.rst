@@ -160,9 +160,10 @@ to the architecture gets the same review.
        sends its record in about 8 cycles, while the node write can take
        about 9.
      - medium
-     - The lane reads a fill tile only while no node write that it has
-       requested is waiting for ``link_done``, and the interlock keeps a fill
-       from reading a push tile before that tile has requested its node.
+     - The lane reads a fill tile only once ``link_done`` has returned every
+       node write that it requested at an earlier edge, and the interlock
+       keeps a fill from reading a push tile before that tile has requested
+       its node.
      - every list walk of the random runs, and a fill of a tile whose push
        still waits for a node (bench run ``test=directed``)
    * - G

@@ -491,8 +491,8 @@ after a tile that the ``PUSH`` before it linked in the lane waits until 9
 cycles after that visit, or up to 8 cycles longer where both lanes of the
 pair link in the same cycles, and the tiles behind it wait with it. A
 ``FILL`` swept right behind a ``FILL`` whose last tile in a lane gave a
-record waits one cycle in that lane for that fill's end mark, so its records
-and the lane's later visits come one cycle later.
+record waits one cycle in that lane for that fill's end mark. The records and
+the end of that sweep come one cycle later, but not its start.
 
 ``hub_ready`` stays high while the primitive store has room. The store holds
 512 beats of primitives that the lanes have not yet loaded, so once it is full

@@ -409,10 +409,11 @@ where both lanes of a pair link in the same cycles.
 before any record that names it leaves the binner. The order of request and
 state write alone does not give that, because a node write can wait in the
 allocator's buffer behind the other lane's writes. The lane therefore reads a
-fill tile only while no node write that it has requested is waiting for
-``link_done``. A push tile requests its node at the merge stage, four cycles
-after its read or later, and the interlock keeps a fill from reading that tile
-before then. In the workload the push's last node lies three tile rows before
+fill tile only once ``link_done`` has returned every node write that it
+requested at an earlier edge. A request registered at the same edge as the
+read is not waited for. A push tile requests its node at the merge stage,
+four cycles after its read or later, and the interlock keeps a fill from
+reading that tile before then. In the workload the push's last node lies three tile rows before
 the end of its sweep, so the fill after it does not wait.
 
 ``FRAME`` must restart the pool at 0 without handing one address to two
