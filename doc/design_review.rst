@@ -150,8 +150,12 @@ to the architecture gets the same review.
      - medium
      - Either reset alone cancels the request and the march. A core reset
        sets ``aborted``, and a start during a core reset is refused with
-       ``pslverr``. The minimum length of each reset is stated.
-     - testbench reset runs (bench runs ``test=resets`` and
+       ``pslverr``. The APB side acts on the core's answer three ``pclk``
+       edges after it arrives, so that a core reset just before it is seen
+       first. The minimum length of each reset is stated.
+     - testbench reset runs (bench runs ``test=resets``, which also lets
+       ``rst_n`` fall at each phase around the end of a self-test and around
+       a start refused while ``STATUS.bist`` is 1, and
        ``test=reset_offsets``)
    * - F
      - A record can name a node that is not yet written. A push's last
@@ -194,9 +198,11 @@ to the architecture gets the same review.
        path inside one clock and does not judge it, so the top's reset
        entries name it in their reasons and the test below stands in.
      - reset crossing test, which lets both resets fall at every phase of a
-       self-test and of the crossing writes and splits each register that
-       samples the other domain's reset at random; it fails on the RTL
-       without the synchronizers (run ``reset_crossing_1``)
+       self-test and of the crossing writes, splits each register that
+       samples the other domain's reset at random, and lets the end and
+       acknowledge synchronizers resolve one edge late at random; it fails
+       on the RTL without the synchronizers and on the RTL that acts on the
+       core's answer at once (run ``reset_crossing_2``)
 
 The review also found that the edge sum over the panel needs 33 bits, and the
 plan states it.

@@ -507,7 +507,7 @@ The APB slave has no wait states for reads and for writes to addresses other
 than ``ERROR`` and ``BIST_START``. The setup phase registers the read data, and
 the access phase drives it with ``pready`` high. Writes to ``ERROR`` and
 ``BIST_START`` are passed to the core domain and hold ``pready`` low until the
-core has taken them, for at most 4 ``pclk`` and 4 ``clk`` cycles. After
+core has taken them, for at most 7 ``pclk`` and 4 ``clk`` cycles. After
 ``presetn`` rises, the slave takes no transfer before the fifth ``pclk`` edge,
 so an access whose setup phase ends at the k-th edge after the rise, for k up
 to 4, gets 5 - k more wait states. ``pslverr`` is set for an address outside
@@ -624,7 +624,7 @@ starts it only once the rasterizer has finished with every clip list, as for
 ``FRAME``. The march itself takes 10 N + 4 cycles for N words. On an idle
 binner ``hub_ready`` rises 5,315 to 5,316 cycles after the ``BIST_START``
 write completes for a 512-word memory and 2,755 to 2,756 cycles for a
-256-word one. A read of ``BIST_STATUS`` whose setup phase ends at the fourth
+256-word one. A read of ``BIST_STATUS`` whose setup phase ends at the seventh
 ``pclk`` edge after ``hub_ready`` rises, or later, finds ``busy`` 0.
 
 Resets
@@ -695,5 +695,8 @@ Where requests meet
      - not allowed; the hub and software wait for the rasterizer
    * - ``rst_n`` during a self-test
      - the test stops, ``aborted`` is set
+   * - ``rst_n`` as a self-test ends, before ``busy`` reads 0
+     - ``BIST_STATUS`` shows either the test's ``done`` and ``fail`` or
+       ``aborted``
    * - ``presetn`` during a self-test
      - the test stops; the binner resumes as after a test

@@ -478,7 +478,12 @@ split them. Either reset alone cancels a request and a march. A core reset ends 
 the core end the test as after a march. Commands cross from ``pclk`` to
 ``clk`` as a request toggle with held data and return an acknowledge toggle,
 and each sticky error bit crosses back through its own two-stage
-synchronizer. The outcomes and the minimum reset lengths are in *Bentong-BIN
+synchronizer. The APB side takes the core's answer (``refused``, or ``done``
+and ``fail`` at the end of a test) when the acknowledge or end toggle arrives
+and acts on it three ``pclk`` edges later. A core reset clears the answer at
+once, and if it came before the toggle was taken, ``core_reset_n_pclk`` falls
+within those edges, so the refused start still gets ``pslverr`` and the test
+reads ``aborted``. The outcomes and the minimum reset lengths are in *Bentong-BIN
 interface*, sections Memory self-test and Resets.
 
 Clocks and modes

@@ -171,16 +171,16 @@ reason = "held command data: command_kind and command_data load with the flip of
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist_controller.bist_done", "u_bist_controller.bist_fail"]
-to = ["u_apb_registers.done_status", "u_apb_registers.fail_status"]
+to = ["u_apb_registers.ended_done", "u_apb_registers.ended_fail"]
 modes = ["func", "bist"]
-reason = "self-test results: bist_done and bist_fail load when the march ends, at least four cycles (RELEASE) before the bist_end pulse that flips end_toggle, and clear only at the next start, which the APB side cannot launch while busy; done_status and fail_status take them only under test_ended, once end_sync from u_end_sync has flipped"
+reason = "self-test results: bist_done and bist_fail load when the march ends, at least four cycles (RELEASE) before the bist_end pulse that flips end_toggle, and clear only at the next start, which the APB side cannot launch while busy, or at a core reset; ended_done and ended_fail take them only under test_ended, once end_sync from u_end_sync has flipped, and reach done_status and fail_status three pclk edges later unless core_reset_n_pclk has fallen, which it does within those edges for a core reset that came before test_ended"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_registers.refused"]
-to = ["u_apb_registers.aborted", "u_apb_registers.busy", "u_apb_registers.done_status", "u_apb_registers.end_expected", "u_apb_registers.fail_status", "u_apb_registers.pslverr"]
+to = ["u_apb_registers.answer_refused"]
 modes = ["func", "bist"]
-reason = "the core's answer to a request: refused is written at the clk edge that sets request_seen and holds until the next request_event, which needs a new command_toggle that the APB side cannot launch while waiting; pclk reads it only under acknowledged, when acknowledge_sync (request_seen through u_acknowledge_sync) equals command_toggle, so it has been stable for two pclk cycles"
+reason = "the core's answer to a request: refused is written at the clk edge that sets request_seen and holds until the next request_event, which needs a new command_toggle that the APB side cannot launch while waiting, or until a core reset; pclk takes it into answer_refused only under acknowledged, when acknowledge_sync (request_seen through u_acknowledge_sync) equals command_toggle, so it has been stable for two pclk cycles, and uses it three pclk edges later unless core_reset_n_pclk has fallen, which it does within those edges for a core reset that came before acknowledged"
 
 [[crossing]]
 scheme = "static"

@@ -11,8 +11,8 @@ module binner_tb;
   localparam bit [11:0] REGISTER_BIST_STATUS = 12'h014;
   localparam bit [31:0] ID_VALUE = 32'h4249_4E01;
 
-  // 4 pclk and 4 clk periods, counted in pclk periods
-  localparam int WRITE_WAIT_LIMIT = 7;
+  // 7 pclk and 4 clk periods, counted in pclk periods
+  localparam int WRITE_WAIT_LIMIT = 10;
 
   localparam realtime PCLK_HALF = 10.0;
   localparam realtime PCLK_PHASE = 3.7;
@@ -2189,6 +2189,84 @@ module binner_tb;
         end
   endtask
 
+  // rst_n at each phase around the end of a self-test, and around a BIST_START that the
+  // core refuses while STATUS.bist is 1
+  task automatic run_bist_resets();
+    bit [31:0] value;
+    bit error;
+    bit done;
+    int waits;
+    int ended_done;
+    int ended_aborted;
+    ended_done = 0;
+    ended_aborted = 0;
+
+    // From 8 cycles before the 2,755th clk edge after the write completes, when hub_ready
+    // rises, to 13 cycles after it, in 4 ns steps
+    for (int step = 0; step < 66; step++) begin
+      wait_quiet();
+      cycles(stimulus_random.range(0, 4));
+      apb_write(REGISTER_BIST_START, 32'h0000_0040);
+      repeat (2755 - 8) @(posedge clk);
+      #(real'(step) * 4.0 + 0.9);
+      rst_n = 0;
+      #(24.0);
+      rst_n = 1;
+      wait_bist_idle(1000, value);
+      if (value == 32'h0000_0040)
+        ended_done++;
+      else if (value == 32'h0002_0000)
+        ended_aborted++;
+      else
+        fail($sformatf("BIST_STATUS reads %08h after rst_n at step %0d of a self-test's end, expected done or aborted",
+                       value, step));
+      wait_hub_ready(2000);
+      if (step % 11 == 10) begin
+        send(make(OP_FILL));
+        clip_and_walk();
+      end
+    end
+    if (ended_done == 0 || ended_aborted == 0)
+      fail($sformatf("rst_n over a self-test's end gave %0d done and %0d aborted, expected both", ended_done,
+                     ended_aborted));
+    $display("self-test end: %0d done, %0d aborted", ended_done, ended_aborted);
+
+    // presetn stops a bank0 test, and a bank1 start is refused while the core ends it. rst_n
+    // falls from the write's setup phase to beyond its completion, in 4 ns steps.
+    for (int step = 0; step < 60; step++) begin
+      bit [31:0] status;
+      wait_quiet();
+      cycles(stimulus_random.range(0, 4));
+      apb_write(REGISTER_BIST_START, 32'h0000_0010);
+      cycles(300);
+      apb_reset(40.3);
+      apb_access(0, REGISTER_STATUS, '0, 8, 0, status, error, done, waits);
+      if (!done || error || !status[1])
+        fail($sformatf("STATUS reads %08h after presetn in a self-test, expected bist", status));
+      fork
+        apb_access(1, REGISTER_BIST_START, 32'h0000_0020, WRITE_WAIT_LIMIT, 0, value, error, done, waits);
+        begin
+          wait (psel);
+          #(real'(step) * 4.0 + 0.9);
+          rst_n = 0;
+          #(24.0);
+          rst_n = 1;
+        end
+      join
+      if (!done || !error)
+        fail($sformatf("BIST_START while STATUS.bist is 1, rst_n at step %0d: done %0d, pslverr %0d", step, done, error));
+      wait_hub_ready(4000);
+      apb_read(REGISTER_BIST_STATUS, value);
+      if (value != 0)
+        fail($sformatf("BIST_STATUS reads %08h after a refused start, rst_n at step %0d", value, step));
+      if (step % 10 == 9) begin
+        send(make(OP_FILL));
+        clip_and_walk();
+      end
+    end
+    self_test(8'h40, "after the reset steps");
+  endtask
+
   // Watchdog
   initial begin
     realtime limit;
@@ -2217,7 +2295,10 @@ module binner_tb;
       "classify": run_classify();
       "selftest": run_selftest();
       "selftest_fault": run_selftest_fault();
-      "resets": run_resets();
+      "resets": begin
+        run_resets();
+        run_bist_resets();
+      end
       "reset_offsets": run_reset_offsets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

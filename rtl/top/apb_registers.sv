@@ -53,6 +53,11 @@ module apb_registers (
   logic [7:0] done_status;
   logic [7:0] fail_status;
   logic       end_expected;
+  logic [1:0] answer_wait;
+  logic       answer_refused;
+  logic [1:0] end_wait;
+  logic [7:0] ended_done;
+  logic [7:0] ended_fail;
 
   // clk domain
   logic       request_seen;
@@ -121,9 +126,11 @@ module apb_registers (
   logic        writable;
   logic [31:0] read_data;
   logic        acknowledged;
+  logic        answered;
   logic        launch;
   logic        start_taken;
   logic        test_ended;
+  logic        end_taken;
 
   always_comb begin
     address_valid = 1'b1;
@@ -168,7 +175,8 @@ module apb_registers (
 
   assign transfer_start = psel && !pready && !waiting && view_settle[1];
   assign completing     = psel && penable && pready;
-  assign acknowledged   = waiting && (acknowledge_sync == command_toggle);
+  assign acknowledged   = waiting && (answer_wait == '0) && (acknowledge_sync == command_toggle);
+  assign answered       = answer_wait == 2'd3;
 
   // Writes that cross to the core. A BIST_START with a zero mask is not a request and
   // completes at once, as does an ERROR clear while the core is in reset.
@@ -196,10 +204,10 @@ module apb_registers (
         waiting <= 1'b0;
         pready  <= 1'b1;
         pslverr <= command_kind == COMMAND_START;
-      end else if (acknowledged) begin
+      end else if (answered) begin
         waiting <= 1'b0;
         pready  <= 1'b1;
-        pslverr <= (command_kind == COMMAND_START) && refused;
+        pslverr <= (command_kind == COMMAND_START) && answer_refused;
       end
     end else if (transfer_start) begin
       prdata  <= pwrite ? '0 : read_data;
@@ -228,10 +236,48 @@ module apb_registers (
     end
   end
 
+  // Core answers in flight. An acknowledge or an end of test is taken with the core's
+  // held data (refused, bist_done, bist_fail) at the edge where its synchronizer shows
+  // it, and acts three pclk edges later. A core reset clears that data at once but
+  // reaches core_reset_n_pclk only through u_core_reset_pclk_sync. If it came before
+  // the edge that took the data, the view falls within the next two edges, or three
+  // where its first stage resolves late, and the reset branches act first.
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      answer_wait    <= '0;
+      answer_refused <= 1'b0;
+    end else if (!core_reset_n_pclk || answered) begin
+      answer_wait <= '0;
+    end else if (answer_wait != '0) begin
+      answer_wait <= answer_wait + 2'd1;
+    end else if (acknowledged) begin
+      answer_wait    <= 2'd1;
+      answer_refused <= refused;
+    end
+  end
+
+  assign test_ended = busy && (end_wait == '0) && (end_sync == end_expected);
+  assign end_taken  = end_wait == 2'd3;
+
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      end_wait   <= '0;
+      ended_done <= '0;
+      ended_fail <= '0;
+    end else if (!core_reset_n_pclk || end_taken) begin
+      end_wait <= '0;
+    end else if (end_wait != '0) begin
+      end_wait <= end_wait + 2'd1;
+    end else if (test_ended) begin
+      end_wait   <= 2'd1;
+      ended_done <= bist_done;
+      ended_fail <= bist_fail;
+    end
+  end
+
   // Self-test status. The core refuses a start while bist_end is high, so the end toggle
   // of an earlier test always reaches end_sync no later than the acknowledge of the next start.
-  assign start_taken = acknowledged && core_reset_n_pclk && (command_kind == COMMAND_START) && !refused;
-  assign test_ended  = busy && (end_sync == end_expected);
+  assign start_taken = answered && core_reset_n_pclk && (command_kind == COMMAND_START) && !answer_refused;
 
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
@@ -251,10 +297,10 @@ module apb_registers (
       done_status  <= '0;
       fail_status  <= '0;
       end_expected <= !end_sync;
-    end else if (test_ended) begin
+    end else if (end_taken) begin
       busy        <= 1'b0;
-      done_status <= bist_done;
-      fail_status <= bist_fail;
+      done_status <= ended_done;
+      fail_status <= ended_fail;
     end
   end
 

@@ -7,7 +7,10 @@
 // registers take the value that dut's would have taken had they missed the
 // fall. Right after the edge every bit of the registers listed in
 // reset_crossing_registers.svh takes dut's or late's value at random. From then
-// on only dut is checked.
+// on only dut is checked, and at every pclk edge where the first stage of dut's
+// end or acknowledge synchronizer takes a new value it may keep its old one for
+// one more edge, at random, so that those events reach the pclk domain one edge
+// before or after the reset view.
 module reset_crossing_tb;
 
   localparam int SCAN_CHAINS = binner_pkg::SCAN_CHAINS;
@@ -118,6 +121,30 @@ module reset_crossing_tb;
     if (twin && {hub_ready_dut, bin_valid_dut, bin_data_dut, pool_ready_dut, pool_data_dut, prdata_dut, pready_dut, pslverr_dut}
              !== {hub_ready_late, bin_valid_late, bin_data_late, pool_ready_late, pool_data_late, prdata_late, pready_late, pslverr_late})
       fail("the two copies differ at their ports before the reset");
+
+  // Late resolution of the event synchronizers of dut
+  bit late_events = 0;
+  int late_resolutions = 0;
+  logic end_first;
+  logic acknowledge_first;
+
+  always @(negedge pclk) begin
+    end_first = dut.u_apb_registers.u_end_sync.sync_stage[0];
+    acknowledge_first = dut.u_apb_registers.u_acknowledge_sync.sync_stage[0];
+  end
+
+  always @(posedge pclk) begin
+    #(0.2);
+    if (late_events && dut.u_apb_registers.u_end_sync.sync_stage[0] !== end_first && $urandom_range(0, 1) == 1) begin
+      dut.u_apb_registers.u_end_sync.sync_stage[0] = end_first;
+      late_resolutions++;
+    end
+    if (late_events && dut.u_apb_registers.u_acknowledge_sync.sync_stage[0] !== acknowledge_first
+        && $urandom_range(0, 1) == 1) begin
+      dut.u_apb_registers.u_acknowledge_sync.sync_stage[0] = acknowledge_first;
+      late_resolutions++;
+    end
+  end
 
   // APB outputs of dut
   always @(posedge pclk)
@@ -239,6 +266,8 @@ module reset_crossing_tb;
   task automatic bring_up();
     int waited;
     twin = 1;
+    late_events = 0;
+    late_resolutions = 0;
     rst_n_dut = 0;
     rst_n_late = 0;
     presetn_dut = 0;
@@ -274,6 +303,7 @@ module reset_crossing_tb;
       rst_n_dut = 0;
     end
     twin = 0;
+    late_events = kind == "rst_n";
     #(SPLIT + 0.2);
     split_registers = 0;
     if (kind == "presetn")
@@ -324,6 +354,9 @@ module reset_crossing_tb;
     if (kind == "presetn") begin
       if (value != 0)
         fail($sformatf("BIST_STATUS reads %08h after presetn, expected 0", value));
+    end else if (scenario == "refused_write") begin
+      if (value != 0)
+        fail($sformatf("BIST_STATUS reads %08h after rst_n in a refused start, expected 0", value));
     end else if (test_running) begin
       if (value != ABORTED && value != DONE_BANK0)
         fail($sformatf("BIST_STATUS reads %08h after rst_n in a self-test, expected aborted or done", value));
@@ -352,6 +385,27 @@ module reset_crossing_tb;
     check_after(1);
   endtask
 
+  // A self-test that presetn stops on both copies, so that the core still ends it and
+  // refuses the next start
+  task automatic stopped_test();
+    bit [31:0] value;
+    bit error;
+    bit done;
+    apb_write(REGISTER_BIST_START, BANK0, 0);
+    repeat (300) @(negedge clk);
+    @(negedge pclk);
+    #(2.1);
+    presetn_dut = 0;
+    presetn_late = 0;
+    #(PRESET_MIN);
+    presetn_dut = 1;
+    presetn_late = 1;
+    repeat (5) @(negedge pclk);
+    apb_access(0, REGISTER_STATUS, '0, value, error, done);
+    if (!done || !value[1])
+      fail($sformatf("STATUS reads %08h after presetn in a self-test, expected bist", value));
+  endtask
+
   // The reset at the given edge of its clock after the write's setup phase began
   task automatic write_case(int phase);
     bit [31:0] unused;
@@ -361,6 +415,8 @@ module reset_crossing_tb;
     bit [31:0] data;
     address = (scenario == "error_write") ? REGISTER_ERROR : REGISTER_BIST_START;
     data = (scenario == "error_write") ? 32'h1f : BANK0;
+    if (scenario == "refused_write")
+      stopped_test();
     fork
       apb_access(1, address, data, unused, error, done);
       begin
@@ -374,6 +430,8 @@ module reset_crossing_tb;
     join
     if (kind == "rst_n" && !done)
       fail("the write did not complete across rst_n");
+    if (scenario == "refused_write" && done && !error)
+      fail("a start refused while STATUS.bist is 1 completed without pslverr");
     check_after(0);
   endtask
 
@@ -395,10 +453,11 @@ module reset_crossing_tb;
       bring_up();
       case (scenario)
         "selftest": selftest_case(phase);
-        "error_write", "start_write": write_case(phase);
+        "error_write", "start_write", "refused_write": write_case(phase);
         default: fail("unknown scenario");
       endcase
-      $display("CROSSING %s: %0d registers split, %s", where, split_registers, failures == 0 ? "pass" : "FAIL");
+      $display("CROSSING %s: %0d late events, %0d registers split, %s", where, late_resolutions, split_registers,
+               failures == 0 ? "pass" : "FAIL");
       if (failures > 0)
         break;
     end

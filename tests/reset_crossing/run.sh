@@ -89,9 +89,11 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 
 # kind scenario first last step draws: a reset falls at every step-th edge of
 # the other domain's clock from first to last, counted from the end of the start
-# write (selftest) or the start of the write (error_write, start_write), with
-# draws random splits at each edge. A self-test of bank0 ends about 2,760 clk
-# cycles after its write.
+# write (selftest) or the start of the write (error_write, start_write,
+# refused_write), with draws random splits at each edge. A self-test of bank0
+# raises hub_ready and flips end_toggle 2,755 clk cycles (1,653 pclk cycles)
+# after its write. A refused_write is a start that the core refuses while it
+# ends a test that presetn stopped.
 cat > "$build/cases" <<EOF
 presetn selftest 0 47 1 1
 presetn selftest 48 2500 103 1
@@ -100,11 +102,14 @@ presetn selftest 2621 2780 11 1
 rst_n selftest 0 14 1 1
 rst_n selftest 15 1500 99 1
 rst_n selftest 1520 1580 1 1
-rst_n selftest 1581 1700 13 1
+rst_n selftest 1581 1639 13 1
+rst_n selftest 1640 1668 1 3
+rst_n selftest 1669 1700 13 1
 presetn error_write 0 24 1 4
 presetn start_write 0 24 1 4
 rst_n error_write 0 14 1 4
 rst_n start_write 0 14 1 4
+rst_n refused_write 0 14 1 4
 EOF
 
 # Long ranges are cut into pieces of about eight cases, run side by side
@@ -135,6 +140,7 @@ for log in "$build"/logs/*.log; do
 done
 cases=$(cat "$build"/logs/*.log | grep -c "^CROSSING .*registers split")
 split=$(cat "$build"/logs/*.log | grep "^CROSSING .*registers split" | awk '{s += $(NF-3)} END {print s + 0}')
-echo "reset_crossing: $cases cases in $number runs, $split register splits"
+late=$(cat "$build"/logs/*.log | grep "^CROSSING .*late events" | awk '{s += $(NF-6)} END {print s + 0}')
+echo "reset_crossing: $cases cases in $number runs, $split register splits, $late late event resolutions"
 [ $status -eq 0 ] || fail "FAIL"
 echo "reset_crossing: PASS"
