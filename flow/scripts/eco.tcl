@@ -142,8 +142,31 @@ dict for {name slack} $misses {
   }
   set cell [lindex $hold_cells [expr {$slack < -0.15 ? 1 : 0}]]
   set net [get_nets -of_objects $pin]
-  insert_buffer -buffer_cell $cell -net $net -load_pins $pin -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-  puts [format "ECO: %s, hold slack %.3f ns, %s in front of it" $name $slack $cell]
+
+  # A delay cell's input is a small gate, so at the far end of a long net it
+  # broke the met3 side-area antenna ratio even with eleven diodes
+  # (scan_in_buffered_17 in binner_route_8: 17,065 against 9,399). Where the
+  # driver is over 500 um away, the cell goes beside the driver instead, and
+  # the long wire ends at the register's input as it did before.
+  set location {}
+  set sink [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] driver_x driver_y
+    lassign [$sink getLocation] sink_x sink_y
+    set distance [ord::dbu_to_microns [expr {abs($driver_x - $sink_x) + abs($driver_y - $sink_y)}]]
+    if {$distance > 500} {
+      set location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]]
+    }
+  }
+  if {[llength $location]} {
+    insert_buffer -buffer_cell $cell -net $net -load_pins $pin -buffer_name eco_hold_$index -net_name eco_hold_net_$index \
+      -location $location
+    puts [format "ECO: %s, hold slack %.3f ns, %s beside its driver, %.0f um away" $name $slack $cell $distance]
+  } else {
+    insert_buffer -buffer_cell $cell -net $net -load_pins $pin -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    puts [format "ECO: %s, hold slack %.3f ns, %s in front of it" $name $slack $cell]
+  }
   incr index
 }
 
