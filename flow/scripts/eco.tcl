@@ -146,8 +146,10 @@ dict for {name slack} $misses {
   # A delay cell's input is a small gate, so at the far end of a long net it
   # broke the met3 side-area antenna ratio even with eleven diodes
   # (scan_in_buffered_17 in binner_route_8: 17,065 against 9,399). Where the
-  # driver is over 500 um away, the cell goes beside the driver instead, and
-  # the long wire ends at the register's input as it did before.
+  # driver is over 500 um away, the cell goes beside the driver instead, with
+  # a buf_8 behind it for the long wire: the delay cell alone drove 229 fF
+  # there with a 3.4 ns slew, which the repair below missed, since the new
+  # net has no parasitics until it is routed.
   set location {}
   set sink [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   foreach iterm [[sta::sta_to_db_net $net] getITerms] {
@@ -162,7 +164,9 @@ dict for {name slack} $misses {
   if {[llength $location]} {
     insert_buffer -buffer_cell $cell -net $net -load_pins $pin -buffer_name eco_hold_$index -net_name eco_hold_net_$index \
       -location $location
-    puts [format "ECO: %s, hold slack %.3f ns, %s beside its driver, %.0f um away" $name $slack $cell $distance]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net eco_hold_net_$index -load_pins $pin \
+      -buffer_name eco_hold_drive_$index -net_name eco_hold_drive_net_$index -location $location
+    puts [format "ECO: %s, hold slack %.3f ns, %s and a buf_8 beside its driver, %.0f um away" $name $slack $cell $distance]
   } else {
     insert_buffer -buffer_cell $cell -net $net -load_pins $pin -buffer_name eco_hold_$index -net_name eco_hold_net_$index
     puts [format "ECO: %s, hold slack %.3f ns, %s in front of it" $name $slack $cell]
