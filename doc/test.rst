@@ -13,7 +13,7 @@ and supplies in *Bentong-BIN integration notes*.
 The chain lists, lockup latches, unscanned cells and self-test timings are
 generated from the routed databases and a bench run, and are delivered with
 the block (section Generated files). The figures below come from the routed
-lane and top of runs ``lane_route_4`` and ``binner_route_7`` (the top after its
+lane and top of runs ``lane_route_4`` and ``binner_route_8`` (the top after its
 ECO stage).
 
 Scan
@@ -66,7 +66,7 @@ Protocol
 The tester holds ``test_mode`` at 1, ``rst_n`` and ``presetn`` at 1 and
 ``pclk`` at 0, and clocks ``clk`` at 25 MHz. With ``scan_en`` at 1 each
 rising edge of ``clk`` moves every chain by one register, so a load takes
-754 cycles, the length of the longest chain. Capture is one or more ``clk``
+755 cycles, the length of the longest chain. Capture is one or more ``clk``
 pulses with ``scan_en`` at 0. The shift constraints time shift and capture on
 the same 40 ns clock, with 8 ns outside the block on every test pin and 4.8,
 6.6 and 10 ns on the hub, pool and APB ports as in operation, so capture is
@@ -102,28 +102,24 @@ and under each instance's name in ``scan_order_binner.txt``.
      - lane chain 3
      - 753
      - none
-   * - 16, 17
+   * - 16, 17, 19 to 23
      - top
-     - 753 each
+     - 755 each
      - none
    * - 18
      - top
-     - 753
+     - 755
      - two, around the APB registers
-   * - 19 to 23
-     - top
-     - 752 each
-     - none
 
-That is 3,015 registers in each lane and 6,019 in the top, 18,079 in all. The
+That is 3,015 registers in each lane and 6,040 in the top, 18,100 in all. The
 shortest chain is 99.7% of the longest.
 
 Lockup latches
 ~~~~~~~~~~~~~~
 
 In scan the APB registers are clocked through the test clock mux, well ahead
-of the core registers. The flow keeps all 78 registers on the APB clock tree
-together in chain 18, at positions 10 to 87, and puts a lockup latch (``sky130_fd_sc_hd__dlxtn_1``)
+of the core registers. The flow keeps all 99 registers on the APB clock tree
+together in chain 18, at positions 9 to 107, and puts a lockup latch (``sky130_fd_sc_hd__dlxtn_1``)
 at each crossing between the two trees. Each latch is open while the clock of
 the register before it is low, so the register after it still sees the old
 bit at the edge that launches the new one, however late its own clock comes.
@@ -136,12 +132,11 @@ bit at the edge that launches the new one, however late its own clock comes.
      - after
      - before
    * - ``scan_lockup_18_0``
-     - ``u_apb_registers/error_bits[2]`` (core tree)
-     - ``u_apb_registers/g_error_sync[2].u_error_sync/sync_stage[0]``
-       (APB tree)
+     - ``error_pop`` (core tree)
+     - ``u_apb_registers/done_status[2]`` (APB tree)
    * - ``scan_lockup_18_1``
-     - ``u_apb_registers/prdata[0]`` (APB tree)
-     - ``u_apb_registers/error_bits[1]`` (core tree)
+     - ``u_core_reset_pclk/release_stage[1]`` (APB tree)
+     - ``u_bist_controller/bist_end`` (core tree)
 
 The latches hold no state of their own and add no shift cycle.
 
@@ -178,7 +173,7 @@ The macros' outputs are unknown to ATPG. 64 registers behind each macro
 capture them (the collar's port 1 capture register and the march engine's
 read register), 512 in all, and ATPG must mask them in capture or model the
 macros. They are listed in ``scan_macro_captures.csv``. These two counts are
-taken from the RTL, and the routed top of ``binner_route_7`` holds the same
+taken from the RTL, and the routed top of ``binner_route_8`` holds the same
 512.
 
 Shift simulation
@@ -188,7 +183,7 @@ Shift simulation
 It writes the gate netlist and the chain lengths from the database, holds
 ``test_mode`` and ``scan_en`` at 1, the resets high and every other input low,
 and clocks ``clk`` at 25 MHz. Each chain takes its own pseudo-random pattern
-for twice the longest chain plus 32 cycles (1,540 cycles for the top), and
+for twice the longest chain plus 32 cycles (1,542 cycles for the top), and
 every bit must leave its ``scan_out`` exactly the chain's length later. The
 cells are modelled without timing. In the run on the top each lane is a shift
 register of its chain lengths, and the lane's own netlist is shifted by
@@ -204,12 +199,12 @@ register of its chain lengths, and the lane's own netlist is shifted by
      - result
    * - lane
      - routed lane (``6_final.odb``)
-     - ``lane_route_4``, own checks ``own_checks_12``
+     - ``lane_route_4``, own checks ``own_checks_14``
      - 4 chains of 753 to 754 registers shifted, pass
    * - binner
      - routed top after its ECO (``eco/6_final.odb``)
-     - ``binner_route_7`` and its ECO, own checks ``own_checks_12``
-     - 24 chains of 752 to 754 registers shifted in 1,540 cycles, pass
+     - ``binner_route_8`` and its ECO, own checks ``own_checks_14``
+     - 24 chains of 753 to 755 registers shifted in 1,542 cycles, pass
 
 Memory self-test
 ----------------
@@ -460,8 +455,8 @@ all.
    * - run
      - worst drop, top
      - worst drop, lane
-   * - ``binner_route_7`` with its ECO, own checks ``own_checks_12``
-     - 0.27% on VSS (4.8 mV), 0.016% on VDD
+   * - ``binner_route_8`` with its ECO, own checks ``own_checks_14``
+     - 0.38% on VSS (6.8 mV), 0.037% on VDD
      - 0.022% on VSS, 0.017% on VDD
 
 Generated files

@@ -99,3 +99,12 @@ release_5,2026-12-25,both,clean checkout with an empty build folder (1f827c0 to 
 signoff_lane_13,2026-12-25,lane,signoff --release in release_5: SIGNOFF PASS (29 checks incl. record); mutants 28/30 and 18/20,0.160,,0.048,0,0,189194,21405 synthesized
 signoff_binner_13,2026-12-25,binner,signoff --release in release_5: SIGNOFF PASS (31 checks incl. record levels DRC LVS antenna); port skew 0.378 ns; mutants 27/30 and 17/20,0.194,0.000,0.031,0,0,372744,26397 synthesized
 own_checks_13,2026-12-25,both,own checks in release_5: all pass but skew (lane 270 top 633 flat 633 ps at ss; flat 215 at ff within); flat timing +0.194/+0.064; view_match 0/80 over 25 ps; IR 0.289% both; reset crossing pass,0.194,0.000,0.064,,,,
+reset_crossing_2,2026-12-25,binner,reset crossing test with late-resolving end and acknowledge synchronizers and a refused-start scenario at 1a38665: 735 cases pass; fails on the RTL of release 1.3 (immediate_answers.patch) at self-test edge 1652 and refused-write edge 2,,,,,,,
+signoff_lane_14,2026-12-25,lane,signoff --record on the unchanged lane with the top's new testbench: SIGNOFF PASS (28 checks); mutants 28/30 and 18/20; record unchanged,0.160,,0.048,0,0,189194,21405 synthesized
+binner_route_8,2026-12-25,binner,top from synthesis at 1a38665 (APB registers act on the core's answer three pclk edges later); first ECO failed sign-off on an antenna ratio 17065/9399 at a delay cell 1401 um from its driver; second (cell beside the driver; b1a233c) on slew 3.37 ns and 229 fF; third (buf_8 behind it; 79b4bc7) SIGNOFF PASS; port skew 0.342 ns; top skew 736/229 ps; lane clock pins 2.750 to 3.116 ns at ss,0.212,0.000,0.033,0,0,374437,26516 synthesized
+signoff_binner_14,2026-12-25,binner,signoff --record on binner_route_8's first ECO: FAIL on antenna only (scan_in_buffered_17 met3 17065 against 9399),0.225,0.000,0.034,0,0,374494,26516 synthesized
+signoff_binner_15,2026-12-25,binner,signoff --record on binner_route_8's second ECO: FAIL on electrical only (eco_hold_09533/X 229 fF and 3.34 ns at ss),0.227,0.000,0.033,0,0,374410,26516 synthesized
+signoff_binner_16,2026-12-25,binner,signoff --record on binner_route_8: SIGNOFF PASS (30 checks); port skew 0.342 ns; mutants 27/30 and 17/20,0.212,0.000,0.033,0,0,374437,26516 synthesized
+own_checks_14,2026-12-25,both,own checks on binner_route_8: all pass but skew (lane 270 top 736 flat 791 ps at ss; flat 258 at ff within); flat timing +0.212/+0.017; view_match 0/80 over 25 ps (largest -0.008); IR 0.400% both (top VSS 6.80 mV); reset crossing 735 cases,0.212,0.000,0.017,,,,
+port_budgets_4,2026-12-25,both,scripts/port_budgets.sh on lane_route_4 and binner_route_8 into a scratch file: every port within the lane's budgets (link_done at its budget -0.23 ns; link_grant_valid -0.25 against -0.34); sdc/lane/budgets.tcl unchanged,,,,,,,
+binner_clone_trial_1,2026-12-25,binner,ECO trial on binner_route_8 with no clone on the branches to block clock pins (runs/trials/eco_block_branches.patch): lane clock pins 2.925 to 3.315 ns at ss; top skew 735 ps; sign-off stopped; not adopted,,,,,,,
