@@ -170,8 +170,7 @@ four-state reset check and the reset crossing test with their bad inputs,
 the lane through global placement with the floorplan and scan checks, the
 scan shift through every lane chain, `signoff run --early` on the placed lane and on the
 synthesized top, and the bad inputs of the shift test and the skew script
-(35 minutes on 15 cores for commit `9e57f87`, with a sign-off run sharing
-the machine).
+(28 minutes on 15 cores for commit `319bff6`).
 
 `make signoff` builds both levels to GDS from a clean checkout (the top on
 the routed lane's views), runs `signoff run` on each level and then
