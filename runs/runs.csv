@@ -108,3 +108,5 @@ signoff_binner_16,2026-12-25,binner,signoff --record on binner_route_8: SIGNOFF 
 own_checks_14,2026-12-25,both,own checks on binner_route_8: all pass but skew (lane 270 top 736 flat 791 ps at ss; flat 258 at ff within); flat timing +0.212/+0.017; view_match 0/80 over 25 ps (largest -0.008); IR 0.400% both (top VSS 6.80 mV); reset crossing 735 cases,0.212,0.000,0.017,,,,
 port_budgets_4,2026-12-25,both,scripts/port_budgets.sh on lane_route_4 and binner_route_8 into a scratch file: every port within the lane's budgets (link_done at its budget -0.23 ns; link_grant_valid -0.25 against -0.34); sdc/lane/budgets.tcl unchanged,,,,,,,
 binner_clone_trial_1,2026-12-25,binner,ECO trial on binner_route_8 with no clone on the branches to block clock pins (runs/trials/eco_block_branches.patch): lane clock pins 2.925 to 3.315 ns at ss; top skew 735 ps; sign-off stopped; not adopted,,,,,,,
+signoff_lane_15,2026-12-25,lane,signoff --release on the build of binner_route_8 (not a clean checkout): SIGNOFF PASS (29 checks incl. record),0.160,,0.048,0,0,189194,21405 synthesized
+signoff_binner_17,2026-12-25,binner,signoff --release on the build of binner_route_8 (not a clean checkout): SIGNOFF PASS (31 checks incl. record levels DRC LVS antenna),0.212,0.000,0.033,0,0,374437,26516 synthesized

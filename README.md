@@ -19,9 +19,11 @@ The figures below come from run binner_route_8 and its sign-off: commit
 (the ECO stage changed in between). The lane is that of lane_route_4,
 unchanged. `make signoff-lane signoff-binner own-checks` gave SIGNOFF PASS
 at both levels with the figures recorded (signoff_lane_14, signoff_binner_16)
-and every own check passing but skew (own_checks_14). No release run was
-made for this state: the last release is 1.3 (tag `v1.3`), whose figures
-are in runs/release_5.rst. The commits after `79b4bc7` change only README,
+and every own check passing but skew (own_checks_14). `signoff run
+--release` on the same build then passed at both levels with the record
+compared (signoff_lane_15, signoff_binner_17). No release run from a clean
+checkout was made for this state: the last release is 1.3 (tag `v1.3`),
+whose figures are in runs/release_5.rst. The commits after `79b4bc7` change only README,
 doc/, runs/ and the reasons in `signoff/pending`.
 
 Against release 1.3, the APB registers act on the core's answer (a refused
@@ -57,7 +59,7 @@ typical Liberty view with a 10% derate and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels, DRC and LVS clean | signoff_lane_14, signoff_binner_16 |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels, DRC and LVS clean; under the release bars with the record compared: lane 29 checks, top 31 checks | signoff_lane_14, signoff_binner_16; release bars: signoff_lane_15, signoff_binner_17 |
 | core clock, setup at ss | 12.0 ns, slack at least 0 | lane +0.160 ns; top +0.212 ns in every mode | signoff_lane_14, signoff_binner_16 |
 | hold and removal at ss and ff | slack at least 0 | lane +0.048 ns; top +0.033 ns (output `prdata[14]` in `shift` at ff), +0.068 ns on registers | signoff_lane_14, signoff_binner_16 |
 | flat timing, both levels, 3 modes, ss and ff | no violation | met in every mode and corner: setup +0.212 ns at ss, hold +0.017 ns at ff (output `prdata[14]` in `shift`), +0.065 ns on registers | `scripts/flat_timing.tcl` in own_checks_14 |
@@ -81,8 +83,8 @@ typical Liberty view with a 10% derate and is an estimate.
 
 ## What is closed and what is open
 
-Closed: both levels pass the sign-off command (signoff_lane_14,
-signoff_binner_16), with setup, hold, slew, capacitance, clock pin slew,
+Closed: both levels pass the sign-off command, also under the release bars
+(signoff_lane_14, signoff_binner_16; signoff_lane_15, signoff_binner_17), with setup, hold, slew, capacitance, clock pin slew,
 port register skew, antennas, DRC and LVS clean, and flat timing across both
 levels meets in all three modes at ss and ff (own_checks_14). Each clock
 domain takes the other domain's reset through a synchronizer of its own, the
@@ -135,9 +137,8 @@ Open, each with its figure and cause in `signoff/pending` or its run record:
   synchronizers in their reasons, and the reset crossing test stands in.
 - Hold at the top in `shift` at ff is +0.033 ns on the output `prdata[14]`
   (+0.017 ns in flat timing), against +0.070 ns on binner_route_6.
-- No release run was made for this state (clean checkout, empty build
-  folder, `signoff run --release`), and `make handoff-collect` was not run
-  on it.
+- No release run from a clean checkout with an empty build folder was made
+  for this state, and `make handoff-collect` was not run on it.
 - Surviving mutants, above the bars but without a test that kills them:
   lane 1, 30, 103 and 109 (runs/lane_bench_2.rst), top 12, 22, 32, 93, 95
   and 105, as the sign-off report lists them.
