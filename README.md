@@ -23,16 +23,14 @@ and every own check passing but skew (own_checks_14). `signoff run
 --release` on the same build then passed at both levels with the record
 compared (signoff_lane_15, signoff_binner_17). No release run from a clean
 checkout was made for this state: the last release is 1.3 (tag `v1.3`),
-whose figures are in runs/release_5.rst. The commits after `79b4bc7` change only README,
-doc/, runs/ and the reasons in `signoff/pending`.
+whose figures are in runs/release_5.rst. The commits after `79b4bc7`
+change only README, doc/, runs/ and the reasons in `signoff/pending`.
 
 Against release 1.3, the APB registers act on the core's answer (a refused
 start, or `done` and `fail` at the end of a self-test) three `pclk` edges
-after the acknowledge or end toggle arrives. A core reset clears that answer
-at once but reaches the `pclk` domain through a synchronizer, and in
-release 1.3 a `rst_n` just after a test ended left `BIST_STATUS` at 0, and
-one just after the core refused a `BIST_START` let the write complete
-without `pslverr`. Writes to `ERROR` and `BIST_START` now take up to 7
+after the acknowledge or end toggle arrives, so that a core reset that
+cleared the answer first reaches the `pclk` domain before it is used.
+Writes to `ERROR` and `BIST_START` now take up to 7
 `pclk` and 4 `clk` cycles, and `busy` reads 0 from the seventh `pclk` edge
 after `hub_ready` rises. The bench run `test=resets` and the reset crossing
 test (runs/reset_crossing_2.rst) sweep `rst_n` over the end of a self-test
