@@ -622,8 +622,8 @@ one with a wrong read when ``busy`` falls.
 The self-test therefore ends the frame, whichever memory it marches. Software
 starts it only once the rasterizer has finished with every clip list, as for
 ``FRAME``. The march itself takes 10 N + 4 cycles for N words. On an idle
-binner ``hub_ready`` rises 5,315 to 5,316 cycles after the ``BIST_START``
-write completes for a 512-word memory and 2,755 to 2,756 cycles for a
+binner ``hub_ready`` rises 5,310 to 5,311 cycles after the ``BIST_START``
+write completes for a 512-word memory and 2,750 to 2,751 cycles for a
 256-word one. A read of ``BIST_STATUS`` whose setup phase ends at the seventh
 ``pclk`` edge after ``hub_ready`` rises, or later, finds ``busy`` 0.
 

@@ -2201,13 +2201,13 @@ module binner_tb;
     ended_done = 0;
     ended_aborted = 0;
 
-    // From 8 cycles before the 2,755th clk edge after the write completes, when hub_ready
+    // From 8 cycles before the 2,750th clk edge after the write completes, when hub_ready
     // rises, to 13 cycles after it, in 4 ns steps
     for (int step = 0; step < 66; step++) begin
       wait_quiet();
       cycles(stimulus_random.range(0, 4));
       apb_write(REGISTER_BIST_START, 32'h0000_0040);
-      repeat (2755 - 8) @(posedge clk);
+      repeat (2750 - 8) @(posedge clk);
       #(real'(step) * 4.0 + 0.9);
       rst_n = 0;
       #(24.0);

@@ -91,7 +91,7 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 # the other domain's clock from first to last, counted from the end of the start
 # write (selftest) or the start of the write (error_write, start_write,
 # refused_write), with draws random splits at each edge. A self-test of bank0
-# raises hub_ready and flips end_toggle 2,755 clk cycles (1,653 pclk cycles)
+# raises hub_ready and flips end_toggle 2,750 clk cycles (1,650 pclk cycles)
 # after its write. A refused_write is a start that the core refuses while it
 # ends a test that presetn stopped.
 cat > "$build/cases" <<EOF
