@@ -73,10 +73,33 @@ global_route -start_incremental
 # The clone still drives the long wire, whose far leaf took 0.94 ns at ss in
 # binner_route_7 against about 0.35 ns for a leaf beside its driver, so the
 # clone hangs one tree level up, on the net that feeds the driver's parent.
+#
+# Nets on the way from the root to a block's clock pin are left alone, because
+# the tree stage balances those branches: in binner_route_8 the rule cloned
+# two buffers of the lanes' branch and moved u_lane0 and u_lane3's clock pins
+# 0.3 ns ahead of the other two.
+set block_branches {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    while {$net ne "NULL" && ![dict exists $block_branches [$net getName]]} {
+      dict set block_branches [$net getName] 1
+      set output [$net getFirstOutput]
+      if {$output eq "NULL"} break
+      set input [[$output getInst] findITerm A]
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+  }
+}
+puts "ECO: [dict size $block_branches] clock nets lead to block clock pins"
+
 set far_distance [expr {1000 * [$block getDbUnitsPerMicron]}]
 set stretched {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
+  if {[$net getSigType] ne "CLOCK" || [dict exists $block_branches [$net getName]]} continue
   set output [$net getFirstOutput]
   if {$output eq "NULL"} continue
   set driver [$output getInst]
