@@ -15,10 +15,10 @@ registers, self-test and resets are specified in *Bentong-BIN interface*, the
 floorplan and budgets in *Bentong-BIN implementation plan*, and the scan and
 self-test for the test group in *Bentong-BIN scan and self-test*.
 
-The sign-off command passes both levels (``signoff_lane_14``,
-``signoff_binner_16``), and the clock skew misses its budget (see Known
+The sign-off command passes both levels (``signoff_lane_17``,
+``signoff_binner_20``), and the clock skew misses its budget (see Known
 limits and open items). The views and figures below come from the routed
-lane of run ``lane_route_4`` and the routed top of run ``binner_route_8``
+lane of run ``lane_route_4`` and the routed top of run ``binner_route_11``
 after its ECO stage.
 Every figure that rests on the SRAMs' typical Liberty view is an estimate.
 
@@ -162,7 +162,7 @@ channel between ``u_lane1`` and ``u_lane2``, and ``pclk`` at x = 1,583.6 um.
 The insertion delay below is the mean propagated clock arrival at the top's
 own registers in ``func``, and a lane register sees the top's arrival at the
 lane's clock pin plus the lane's own insertion delay. Figures at ss and ff
-are from the own checks ``own_checks_14`` and those at tt from
+are from the own checks ``own_checks_15`` and those at tt from
 ``scripts/clock_skew.tcl`` run on the same sign-off netlists and parasitics.
 
 .. list-table::
@@ -175,20 +175,20 @@ are from the own checks ``own_checks_14`` and those at tt from
      - ff_n40C_1v95
      - skew at ss
    * - ``clk``, top
-     - 4.741 ns
-     - 2.606 ns
-     - 1.711 ns
-     - 736 ps
+     - 4.650 ns
+     - 2.558 ns
+     - 1.681 ns
+     - 537 ps
    * - ``pclk``, top
-     - 1.695 ns
-     - 0.938 ns
-     - 0.617 ns
-     - 53 ps
+     - 1.692 ns
+     - 0.936 ns
+     - 0.616 ns
+     - 48 ps
    * - ``clk`` at the four lane clock pins
-     - 2.750 to 3.116 ns
-     - 1.467 to 1.688 ns
-     - 0.947 to 1.099 ns
-     - 366 ps between pins
+     - 2.822 to 2.859 ns
+     - 1.543 to 1.556 ns
+     - 1.000 to 1.003 ns
+     - 37 ps between pins
    * - ``clk``, inside the lane
      - 2.382 ns
      - 1.317 ns
@@ -196,11 +196,15 @@ are from the own checks ``own_checks_14`` and those at tt from
      - 270 ps
 
 The lane's timing views assume a clock transition at its ``clk`` pin of
-0.13 ns at ss, 0.08 ns at tt and 0.06 ns at ff. The top buffers every lane
-clock pin that is more than 50 um from its driver with a ``clkbuf_16`` just
-outside the lane, and on ``binner_route_8`` all four are. The top delivers
-0.123 to 0.126 ns at the lane clock pins at ss, 0.077 to 0.080 ns at tt and
-0.057 to 0.059 ns at ff.
+0.13 ns at ss, 0.08 ns at tt and 0.06 ns at ff. The top drives the four
+lane clock pins from an H of its own in the south strip. A trunk buffer
+between the pins of ``u_lane1`` and ``u_lane2`` feeds one buffer midway
+between each pair of pins, and each of those feeds a ``clkbuf_16`` just
+below each pin, so every pin sees the same cells and wire lengths. The tree
+stage sets the H's delay so that the lanes' registers fall on the mean
+arrival of the top's. On ``binner_route_11`` the top delivers 0.123 to
+0.124 ns at the lane clock pins at ss, 0.077 to 0.078 ns at tt and 0.057 to
+0.058 ns at ff.
 
 In scan the tester holds ``test_mode`` at 1 and shifts 24 chains at 25 MHz
 on ``clk`` with ``scan_en`` at 1. In operation and self-test the chip ties
@@ -278,15 +282,15 @@ Power
      - power at tt_025C_1v80
      - basis
    * - ``func``
-     - 189.5 mW
+     - 189.6 mW
      - the top's workload bench run with its own activity, each lane at
        the 16.7 mW of the lane's own bench and the SRAMs at their Liberty
-       power (``signoff_binner_16``)
+       power (``signoff_binner_20``)
    * - ``bist``
-     - 403.6 mW
+     - 403.5 mW
      - every SRAM marching at 6 mW, every other net at the default activity
-       of 0.1 (top cells 79.8 mW, each lane 68.9 mW); the bound that the IR
-       drop analysis uses (``own_checks_14``)
+       of 0.1 (top cells 79.7 mW, each lane 68.9 mW); the bound that the IR
+       drop analysis uses (``own_checks_15``)
    * - ``shift``
      - not measured
      -
@@ -307,38 +311,38 @@ the block is handed over from its best routed databases while they are open.
    * - item
      - state
    * - clock skew
-     - 270 ps inside the lane at ss against 150 ps, and 736 ps over the
-       top's own sinks and 791 ps flat against 300 ps (229 and 258 ps at
-       ff, within). The top's tree has no planned trunk yet, and the four
-       lane clock pins are 366 ps apart at ss. Its latest sink,
-       ``u_intake/store_write_data[57]``, comes 0.34 ns after the mean, and
-       its earliest, the lockup latch ``scan_lockup_18_0``, is timed on the
-       falling edge of ``clk``. A trial with sized leaf buffers took the
-       lane to 176 ps at the cost of 107 ps of setup and was not adopted.
-       Flat timing meets in every mode and corner with it.
+     - 270 ps inside the lane at ss against 150 ps, and 537 ps over the
+       top's own sinks and flat against 300 ps (240 ps at ff, within). The
+       lanes' registers and the lockup latch lie inside the span of the
+       top's registers, whose tree has no planned trunk yet. Its latest
+       sink, ``u_intake/store_write_data[57]``, comes 0.32 ns after the
+       mean, and its earliest, the reset synchronizer
+       ``u_core_reset/release_stage[1]``, 0.21 ns before it. A trial with
+       sized leaf buffers took the lane to 176 ps at the cost of 107 ps of
+       setup and was not adopted. Flat timing meets in every mode and corner
+       with it.
    * - lane port budgets
      - the lane is built against budgets derived from ``binner_route_3``.
-       Derived again from ``binner_route_8`` with its sign-off parasitics,
-       they are at least as loose on every port: ``link_done`` arrives at
-       its budget of -0.23 ns, the other earliest inputs 0.06 to 0.16 ns
-       later than theirs, and ``cmd_ready`` may come as late as 9.16 ns
-       against the lane's 8.67 ns (run ``port_budgets_4``). Flat timing of
-       both netlists meets hold (+0.017 ns at ff on ``prdata[14]``,
-       +0.065 ns on registers). A chip that moves the lanes' clock against
+       Derived again from ``binner_route_11`` with its sign-off parasitics,
+       they are at least as loose on every port: the earliest inputs arrive
+       0.13 to 0.30 ns later than their budgets (``link_done`` at -0.06 ns
+       against -0.23 ns), and ``cmd_ready`` may come as late as 9.40 ns
+       against the lane's 8.67 ns (run ``port_budgets_5``). Flat timing of
+       both netlists meets hold (+0.065 ns at ff). A chip that moves the lanes' clock against
        the top's must derive them again with ``scripts/port_budgets.sh``.
    * - lane timing views
      - the Liberty views agree with flat timing through every port group of
        the four lane copies within 25 ps, in setup at ss and in hold at ss,
-       ff and tt (``scripts/view_match.tcl`` in ``own_checks_14``). They hold
+       ff and tt (``scripts/view_match.tcl`` in ``own_checks_15``). They hold
        for clock edges at the lane's ``clk`` pin no slower than the
        transitions above.
    * - supply grid above the lanes
      - the VSS rail of the first cell row above the lanes has no via stacks
        over the lanes, so its four 760 um spans are fed only at the lane
        channels and the block's ends. It sets the top's worst VSS drop in
-       self-test, 6.8 mV (0.38%) against 2%, and would reach 2% at about
+       self-test, 6.57 mV (0.365%) against 2%, and would reach 2% at about
        0.7 mA drawn near the middle of a span (at most 0.39 mA in run
-       ``ir_spot_1``, not measured on ``binner_route_8``). A lane PDN halo
+       ``ir_spot_1``, not measured on ``binner_route_11``). A lane PDN halo
        of 7.5 um in y fixes it (0.38 mV in run ``binner_halo_trial_1``),
        but the top rebuilt on it does not yet meet hold in ``shift``.
    * - size

@@ -13,7 +13,7 @@ and supplies in *Bentong-BIN integration notes*.
 The chain lists, lockup latches, unscanned cells and self-test timings are
 generated from the routed databases and a bench run, and are delivered with
 the block (section Generated files). The figures below come from the routed
-lane and top of runs ``lane_route_4`` and ``binner_route_8`` (the top after its
+lane and top of runs ``lane_route_4`` and ``binner_route_11`` (the top after its
 ECO stage).
 
 Scan
@@ -173,7 +173,7 @@ The macros' outputs are unknown to ATPG. 64 registers behind each macro
 capture them (the collar's port 1 capture register and the march engine's
 read register), 512 in all, and ATPG must mask them in capture or model the
 macros. They are listed in ``scan_macro_captures.csv``. These two counts are
-taken from the RTL, and the routed top of ``binner_route_8`` holds the same
+taken from the RTL, and the routed top of ``binner_route_11`` holds the same
 512.
 
 Shift simulation
@@ -199,11 +199,11 @@ register of its chain lengths, and the lane's own netlist is shifted by
      - result
    * - lane
      - routed lane (``6_final.odb``)
-     - ``lane_route_4``, own checks ``own_checks_14``
+     - ``lane_route_4``, own checks ``own_checks_15``
      - 4 chains of 753 to 754 registers shifted, pass
    * - binner
      - routed top after its ECO (``eco/6_final.odb``)
-     - ``binner_route_8`` and its ECO, own checks ``own_checks_14``
+     - ``binner_route_11`` and its ECO, own checks ``own_checks_15``
      - 24 chains of 753 to 755 registers shifted in 1,542 cycles, pass
 
 Memory self-test
@@ -455,8 +455,8 @@ all.
    * - run
      - worst drop, top
      - worst drop, lane
-   * - ``binner_route_8`` with its ECO, own checks ``own_checks_14``
-     - 0.38% on VSS (6.8 mV), 0.037% on VDD
+   * - ``binner_route_11`` with its ECO, own checks ``own_checks_15``
+     - 0.365% on VSS (6.57 mV), 0.015% on VDD
      - 0.022% on VSS, 0.017% on VDD
 
 Generated files

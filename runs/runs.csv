@@ -110,3 +110,13 @@ port_budgets_4,2026-12-25,both,scripts/port_budgets.sh on lane_route_4 and binne
 binner_clone_trial_1,2026-12-25,binner,ECO trial on binner_route_8 with no clone on the branches to block clock pins (runs/trials/eco_block_branches.patch): lane clock pins 2.925 to 3.315 ns at ss; top skew 735 ps; sign-off stopped; not adopted,,,,,,,
 signoff_lane_15,2026-12-25,lane,signoff --release on the build of binner_route_8 (not a clean checkout): SIGNOFF PASS (29 checks incl. record),0.160,,0.048,0,0,189194,21405 synthesized
 signoff_binner_17,2026-12-25,binner,signoff --release on the build of binner_route_8 (not a clean checkout): SIGNOFF PASS (31 checks incl. record levels DRC LVS antenna),0.212,0.000,0.033,0,0,374437,26516 synthesized
+signoff_lane_16,2026-12-25,lane,signoff --record on the unchanged lane (build of binner_route_9): SIGNOFF PASS (28 checks); record unchanged,0.160,,0.048,0,0,189194,21405 synthesized
+binner_route_9,2026-12-25,binner,top from the placed database of binner_route_8 with the lanes on an H of their own hung on the clk port and the mux held at ss: lane clock pins 2.918 to 2.936 ns at ss; top skew 531/200 ps and flat 606/265 ps at ss/ff (by hand); every register 0.22 ns later from the port's load; not adopted,0.149,0.000,0.055,0,0,373457,26516 synthesized
+signoff_binner_18,2026-12-25,binner,signoff --record on binner_route_9: SIGNOFF PASS (30 checks); port skew 0.301 ns at ss,0.149,0.000,0.055,0,0,373457,26516 synthesized
+binner_route_10,2026-12-25,binner,as binner_route_9 with the mux held at ff; ECO stage stopped in flat timing (top SPEF read from another build folder: 169 nets lose or gain capacitance); not completed,,,,0,,,
+binner_route_11,2026-12-25,binner,top from the placed database of binner_route_8 with the lanes' H behind the tree builder's pin buffer; register means taken with the H in place; mux lead on the ff mean kept; lockup latch on the mean; ECO leaves block branches alone: lane clock pins 2.822 to 2.859 ns at ss; top skew 537/304/240 ps and flat 537/240 ps at ss/tt/ff,0.141,0.000,0.089,0,0,374468,26516 synthesized
+signoff_lane_17,2026-12-25,lane,signoff --record on the unchanged lane (build of binner_route_11): SIGNOFF PASS (28 checks); record unchanged,0.160,,0.048,0,0,189194,21405 synthesized
+signoff_binner_19,2026-12-25,binner,signoff --record on binner_route_11: FAIL on macros (lane LEF rewritten from the lane's clock tree stage during the run) and lvs (lane sign-off folder emptied by a run beside it),0.141,0.000,0.089,0,0,374468,26516 synthesized
+signoff_binner_20,2026-12-25,binner,signoff --record on binner_route_11 run alone: SIGNOFF PASS (30 checks); port skew 0.324 ns at ss; mutants 27/30 and 17/20,0.141,0.000,0.089,0,0,374468,26516 synthesized
+own_checks_15,2026-12-25,both,own checks on binner_route_11: all pass but skew (lane 270 top 537 flat 537 ps at ss; top and flat 240 at ff within); flat timing +0.141/+0.065; view_match 0/80 over 25 ps (largest -0.008); IR 0.387% both (top VSS 6.57 mV); reset crossing pass,0.141,0.000,0.065,,,,
+port_budgets_5,2026-12-25,both,scripts/port_budgets.sh on lane_route_4 and binner_route_11 into a scratch file: every port within the lane's budgets (link_done -0.06 against -0.23); sdc/lane/budgets.tcl unchanged,,,,,,,

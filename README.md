@@ -10,21 +10,20 @@ partition `lane` placed four times in the top `binner`, classify four tiles per
 cycle at 83.3 MHz. The design holds eight sky130 SRAMs with March C- self-test
 over APB, and scan. It is implemented in sky130hd with OpenROAD-flow-scripts.
 
-![Routed top level (binner_route_8 with its ECO)](runs/binner_route.png)
+![Routed top level (binner_route_11 with its ECO)](runs/binner_route.png)
 
 ## State of this commit
 
-The figures below come from run binner_route_8 and its sign-off: commit
-`1a38665` for the RTL, benches and constraints, with the flow of `79b4bc7`
-(the ECO stage changed in between). The lane is that of lane_route_4,
-unchanged. `make signoff-lane signoff-binner own-checks` gave SIGNOFF PASS
-at both levels with the figures recorded (signoff_lane_14, signoff_binner_16)
-and every own check passing but skew (own_checks_14). `signoff run
---release` on the same build then passed at both levels with the record
-compared (signoff_lane_15, signoff_binner_17). No release run from a clean
-checkout was made for this state: the last release is 1.3 (tag `v1.3`),
-whose figures are in runs/release_5.rst. The commits after `79b4bc7`
-change only README, doc/, runs/ and the reasons in `signoff/pending`.
+The figures below come from run binner_route_11 and its sign-off: commit
+`1a38665` for the RTL, benches and constraints, with the flow of `35191c5`
+(the tree stage and the ECO stage changed in between). The commits after
+`35191c5` change only README, doc/, runs/ and `signoff/pending`. The lane
+is that of lane_route_4, unchanged. `make signoff-lane signoff-binner own-checks` gave
+SIGNOFF PASS at both levels with the figures recorded (signoff_lane_17,
+signoff_binner_20) and every own check passing but skew (own_checks_15).
+No release run from a clean checkout and no run under the release bars was
+made for this state: the last release is 1.3 (tag `v1.3`), whose figures
+are in runs/release_5.rst.
 
 Against release 1.3, the APB registers act on the core's answer (a refused
 start, or `done` and `fail` at the end of a self-test) three `pclk` edges
@@ -35,9 +34,12 @@ Writes to `ERROR` and `BIST_START` now take up to 7
 after `hub_ready` rises. The bench run `test=resets` and the reset crossing
 test (runs/reset_crossing_2.rst) sweep `rst_n` over the end of a self-test
 and over a refused start, and both fail on the RTL of release 1.3. The top
-was rebuilt from synthesis, and its ECO stage now puts a hold delay cell
-with a `buf_8` beside a driver that is over 500 um from the register
-(runs/binner_route_8.rst).
+was rebuilt. Its ECO stage puts a hold delay cell with a `buf_8` beside a
+driver that is over 500 um from the register (runs/binner_route_8.rst). Its
+tree stage hangs the four lanes on a clock branch of their own, an H in the
+south strip that gives each lane clock pin the same cells and wire lengths,
+and gives the lockup latch on `clk` clock stages so that it opens at the
+mean register arrival (runs/binner_route_11.rst).
 
 The repository contains the RTL, testbenches and reference model, the
 constraints of both levels in all three modes, the flow with its hook and
@@ -57,42 +59,43 @@ typical Liberty view with a 10% derate and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels, DRC and LVS clean; under the release bars with the record compared: lane 29 checks, top 31 checks | signoff_lane_14, signoff_binner_16; release bars: signoff_lane_15, signoff_binner_17 |
-| core clock, setup at ss | 12.0 ns, slack at least 0 | lane +0.160 ns; top +0.212 ns in every mode | signoff_lane_14, signoff_binner_16 |
-| hold and removal at ss and ff | slack at least 0 | lane +0.048 ns; top +0.033 ns (output `prdata[14]` in `shift` at ff), +0.068 ns on registers | signoff_lane_14, signoff_binner_16 |
-| flat timing, both levels, 3 modes, ss and ff | no violation | met in every mode and corner: setup +0.212 ns at ss, hold +0.017 ns at ff (output `prdata[14]` in `shift`), +0.065 ns on registers | `scripts/flat_timing.tcl` in own_checks_14 |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels, DRC and LVS clean (the release bars were not run on this build) | signoff_lane_17, signoff_binner_20 |
+| core clock, setup at ss | 12.0 ns, slack at least 0 | lane +0.160 ns; top +0.141 ns in every mode | signoff_lane_17, signoff_binner_20 |
+| hold and removal at ss and ff | slack at least 0 | lane +0.048 ns; top +0.089 ns (a merge FIFO register at ff), +0.169 ns on the output `prdata[12]` in `shift` | signoff_lane_17, signoff_binner_20 |
+| flat timing, both levels, 3 modes, ss and ff | no violation | met in every mode and corner: setup +0.141 ns at ss, hold +0.065 ns at ff (a lane register) | `scripts/flat_timing.tcl` in own_checks_15 |
 | throughput | at least 3,600 tiles per 1,000 cycles | 3,965 | bench run `test=workload` |
-| lane size | 16,000 cells (ceiling 32,000) | 21,405 after synthesis, six edge evaluators | signoff_lane_14 |
-| top size | 15,000 cells (ceiling 30,000) | 26,516 of its own after synthesis | signoff_binner_16 |
-| outline (locked goals) | lane at most 373,600 um2, top at most 6,480,000 um2 | lane 715.3 x 522.24 um (373,558 um2, 53.5% routed); top 3,600 x 1,800 um | signoff_lane_14, signoff_binner_16 |
-| routing | no overflow, no DRC marker | both levels DRC and LVS clean; 0 router violations and 0 antenna violations after the top's ECO | signoff_lane_14, signoff_binner_16 |
-| slew, capacitance, clock pin slew | Liberty and SDC limits | none over; top clock pin slew 121 ps (limit 150) | signoff_binner_16 |
-| scan | at most 32 chains, shortest at least 90% of longest | 24 chains of 753 to 755 registers; shift passes through every chain on the final netlists | `scripts/check_scan.tcl`, `tests/scan_shift/run.sh` in own_checks_14 |
-| skew | 150 ps in a lane, 300 ps flat | lane 270 ps at ss (miss), 143 at tt, 101 at ff; top 736 ps at ss (miss), 409 at tt, 229 at ff; flat 791 ps at ss (miss) and 258 at ff | `scripts/clock_skew.tcl` in own_checks_14 (at tt by hand: lane on lane_route_4, top on binner_route_8) |
-| port register skew | within 0.5 ns of the mean | 0.342 ns at most | signoff_binner_16 |
-| IR drop in BIST (6 mW per SRAM) | 2% top, 1% lane | top 0.38% (VSS), lane 0.022%, 0.40% both | `scripts/ir_drop.tcl` in own_checks_14 |
-| bench and coverage | every run passes, 90% of lines and branches | every run passes at both levels: the lane's own testbench (eight runs) and the top's testbench (twelve runs, among them two fault-injection runs and a cycle-timing run); 100% of lines and branches at each level by its own bench alone | signoff_lane_14, signoff_binner_16 |
+| lane size | 16,000 cells (ceiling 32,000) | 21,405 after synthesis, six edge evaluators | signoff_lane_17 |
+| top size | 15,000 cells (ceiling 30,000) | 26,516 of its own after synthesis | signoff_binner_20 |
+| outline (locked goals) | lane at most 373,600 um2, top at most 6,480,000 um2 | lane 715.3 x 522.24 um (373,558 um2, 53.5% routed); top 3,600 x 1,800 um | signoff_lane_17, signoff_binner_20 |
+| routing | no overflow, no DRC marker | both levels DRC and LVS clean; 0 router violations and 0 antenna violations after the top's ECO | signoff_lane_17, signoff_binner_20 |
+| slew, capacitance, clock pin slew | Liberty and SDC limits | none over; top clock pin slew 122 ps (limit 150) | signoff_binner_20 |
+| scan | at most 32 chains, shortest at least 90% of longest | 24 chains of 753 to 755 registers; shift passes through every chain on the final netlists | `scripts/check_scan.tcl`, `tests/scan_shift/run.sh` in own_checks_15 |
+| skew | 150 ps in a lane, 300 ps flat | lane 270 ps at ss (miss), 143 at tt, 101 at ff; top 537 ps at ss (miss), 304 at tt (miss), 240 at ff; flat 537 ps at ss (miss) and 240 at ff | `scripts/clock_skew.tcl` in own_checks_15 (at tt by hand: lane on lane_route_4, top on binner_route_11) |
+| port register skew | within 0.5 ns of the mean | 0.324 ns at most | signoff_binner_20 |
+| IR drop in BIST (6 mW per SRAM) | 2% top, 1% lane | top 0.365% (VSS), lane 0.022%, 0.387% both | `scripts/ir_drop.tcl` in own_checks_15 |
+| bench and coverage | every run passes, 90% of lines and branches | every run passes at both levels: the lane's own testbench (eight runs) and the top's testbench (twelve runs, among them two fault-injection runs and a cycle-timing run); 100% of lines and branches at each level by its own bench alone | signoff_lane_17, signoff_binner_20 |
 | self-test | March C- finds every fault that it can | 18 of 18 faults on port 0 and 15 of 15 on port 1 found, each on its own macro; a read-port address that holds the last word read is a known blind spot of March C- and is run as such | bench runs `test=selftest_fault` |
-| mutants | 26 of 30 and 14 of 20 | top 27 of 30 and 17 of 20; lane 28 of 30 and 18 of 20 by its own testbench alone, which is what a release counts | signoff_binner_16, signoff_lane_14 |
-| four-state reset | no control output unknown | pass | `tests/reset_xcheck/run.sh` in own_checks_14 |
-| resets across the clock domains | (own target) no register samples the other domain's reset unsynchronized, and a core reset that meets the core's answer gives a documented outcome | 735 cases pass: both resets at every phase of a bank0 self-test and of APB writes to `ERROR` and `BIST_START`, `rst_n` at every edge over the end of the test and over a refused start, with the sampling registers split and the end and acknowledge synchronizers resolving late at random | `tests/reset_crossing/run.sh` in own_checks_14, reset_crossing_2 |
-| lane views against flat timing | (own target) 25 ps through every lane port group | 0 of 80 rows over at ss (setup and hold), ff and tt (hold); largest -0.008 ns | `scripts/view_match.tcl` in own_checks_14 |
-| power in the workload | (no limit) | lane 16.7 mW with the activity of its own testbench; top 189.5 mW in the workload with four lanes and 4 mW per SRAM (estimate) | signoff_lane_14, signoff_binner_16 |
+| mutants | 26 of 30 and 14 of 20 | top 27 of 30 and 17 of 20; lane 28 of 30 and 18 of 20 by its own testbench alone, which is what a release counts | signoff_binner_20, signoff_lane_17 |
+| four-state reset | no control output unknown | pass | `tests/reset_xcheck/run.sh` in own_checks_15 |
+| resets across the clock domains | (own target) no register samples the other domain's reset unsynchronized, and a core reset that meets the core's answer gives a documented outcome | 735 cases pass: both resets at every phase of a bank0 self-test and of APB writes to `ERROR` and `BIST_START`, `rst_n` at every edge over the end of the test and over a refused start, with the sampling registers split and the end and acknowledge synchronizers resolving late at random | `tests/reset_crossing/run.sh` in own_checks_15, reset_crossing_2 |
+| lane views against flat timing | (own target) 25 ps through every lane port group | 0 of 80 rows over at ss (setup and hold), ff and tt (hold); largest -0.008 ns | `scripts/view_match.tcl` in own_checks_15 |
+| power in the workload | (no limit) | lane 16.7 mW with the activity of its own testbench; top 189.6 mW in the workload with four lanes and 4 mW per SRAM (estimate) | signoff_lane_17, signoff_binner_20 |
 
 ## What is closed and what is open
 
-Closed: both levels pass the sign-off command, also under the release bars
-(signoff_lane_14, signoff_binner_16; signoff_lane_15, signoff_binner_17), with setup, hold, slew, capacitance, clock pin slew,
+Closed: both levels pass the sign-off command (signoff_lane_17,
+signoff_binner_20), with setup, hold, slew, capacitance, clock pin slew,
 port register skew, antennas, DRC and LVS clean, and flat timing across both
-levels meets in all three modes at ss and ff (own_checks_14). Each clock
+levels meets in all three modes at ss and ff (own_checks_15). Each clock
 domain takes the other domain's reset through a synchronizer of its own, the
 APB registers act on the core's answer only once a core reset that came
 before it is visible, and the reset crossing test and the bench run
 `test=resets` pass (runs/reset_crossing_2.rst). The lane's timing views
 match flat timing through every port group of the four lane copies within
 25 ps, and the top delivers every lane port within the budgets that the
-lane was built against (runs/port_budgets_4.rst). The flat skew at ff meets
-its 300 ps.
+lane was built against (runs/binner_route_11.rst, port_budgets_5). The four
+lane clock pins lie within 37 ps of each other at ss, and the flat skew at
+ff meets its 300 ps.
 Earlier: the lane's own testbench as its sign-off bench
 (runs/lane_bench_2.rst), the pool0 read path and the scripted ECO stage
 (runs/binner_route_3.rst), the structure and crossing lists, macros and LVS
@@ -101,40 +104,41 @@ port 1 read and the hand-off documents and generators.
 
 Open, each with its figure and cause in `signoff/pending` or its run record:
 
-- Skew at ss: 270 ps inside the lane (three attempts; the best trial,
+- Skew: 270 ps inside the lane at ss (three attempts; the best trial,
   176 ps, cost 107 ps of setup and was not adopted,
-  runs/lane_clock_trial_3.rst), 736 ps over the top's sinks and 791 ps
-  flat. The top's tree is the tree builder's without the planned trunk up
-  the lane channel (runs/binner_clock_trials.rst). On the rebuilt top
-  the tree stage left the four lane clock pins 2.750 to 3.116 ns at ss,
-  where binner_route_7 had them within 18 ps, and the ECO's far-load clones
-  of two level-1 buffers moved the outer lanes earlier; a form without
-  those clones was tried and not adopted (runs/binner_route_8.rst,
-  runs/binner_clone_trial_1.rst). The top's latest sink is
-  `u_intake/store_write_data[57]`, 0.34 ns after the mean, and its
-  earliest the lockup latch `scan_lockup_18_0`, timed on the falling edge
-  of `clk`. Flat timing meets in spite of it.
+  runs/lane_clock_trial_3.rst), and 537 ps over the top's sinks and flat
+  at ss and 304 ps at tt, against 300 ps (633 ps on binner_route_7 and
+  736 and 791 ps on binner_route_8). The lanes and the lockup latch now sit
+  inside the span of the top's registers (runs/binner_route_11.rst). The
+  registers' own tree is the tree builder's without the planned trunk up
+  the lane channel (runs/binner_clock_trials.rst), and it sets what
+  remains: the earliest sink is the reset synchronizer on the far-load
+  clone's leaf, 0.21 ns before the mean, and the latest
+  `u_intake/store_write_data[57]`, 0.32 ns after it. Flat timing meets in
+  spite of it.
 - The VSS rail of the first row above the lanes has no via stacks over the
   lanes: the lanes' PDN halo stops the met4 straps 0.1 um into the rail, so
   four 760 um spans are fed only at the lane channels. It sets the top's
-  worst VSS drop in self-test, 6.8 mV (0.38%) against a 2% budget
-  (own_checks_14; 4.8 mV on binner_route_7, not traced further). On
+  worst VSS drop in self-test, 6.57 mV (0.365%) against a 2% budget
+  (own_checks_15; 4.8 mV on binner_route_7, not traced further). On
   binner_route_5 it was 5.7 mV, and the budget would be reached at about
   0.7 mA in the middle of a span, against 0.39 mA there
   (runs/ir_spot_1.rst). A lane PDN halo of 7.5 um in y brought the drop to
   0.38 mV in a trial, but the top rebuilt on it missed hold in `shift` by
   up to 0.054 ns and was not adopted (runs/binner_halo_trial_1.rst).
-- The ECO's clone rule picks the hold endpoints before it clones, and it
-  takes any clock tree buffer, the level-1 buffers and the macro tree's
-  included. On the rebuilt top of the halo trial it cloned two macro-tree
-  buffers, and the hold misses that followed were not traced to them or
-  ruled out.
+- The ECO's clone rule picks the hold endpoints before it clones. It now
+  leaves the branches to the lanes' and SRAMs' clock pins alone, but on the
+  rebuilt top of the halo trial it had cloned two macro-tree buffers, and
+  the hold misses that followed were not traced to them or ruled out.
 - The sign-off command's crossing check sees a synchronizer behind a reset
   synchronizer as a path inside one clock, so it does not judge how a
   domain takes the other domain's reset. The top's reset entries name the
   synchronizers in their reasons, and the reset crossing test stands in.
-- Hold at the top in `shift` at ff is +0.033 ns on the output `prdata[14]`
-  (+0.017 ns in flat timing), against +0.070 ns on binner_route_6.
+- The flow's scripts under `scripts/` read `build/` whatever `BUILD=` names,
+  so a build in another folder needs the `build` link pointed at it
+  (binner_route_10 stopped on it), and any make target run without
+  `LANE_VIEW_STAGE=final` writes the lane's views from its clock tree stage
+  (signoff_binner_19 failed on it).
 - No release run from a clean checkout with an empty build folder was made
   for this state, and `make handoff-collect` was not run on it.
 - Surviving mutants, above the bars but without a test that kills them:
@@ -143,11 +147,12 @@ Open, each with its figure and cause in `signoff/pending` or its run record:
 
 Pictures and excerpts in `runs/`: the routed top (above) and lane, the
 placement coloured by unit and the clock tree of each level
-(`*_place.png`, `*_clock.png`, from earlier runs of the same floorplan), the
+(`*_place.png` and `lane_clock.png` from earlier runs of the same floorplan,
+`binner_clock.png` from the final database of binner_route_11), the
 ten worst setup and hold paths of each level and flat in every mode and
 corner (`worst_paths_*.txt`) and the skew tables (`skew_tables.txt`),
-generated by `scripts/run_excerpts.sh` from signoff_lane_14,
-signoff_binner_16 and own_checks_14.
+generated by `scripts/run_excerpts.sh` from signoff_lane_17,
+signoff_binner_20 and own_checks_15.
 
 ## Tools
 
@@ -212,7 +217,7 @@ record says how it was run.
 | `lane_cts_leaf_sizing.tcl` | `fe8c622` | lane_clock_trial_3 |
 | `dev_views_c_lane_clock_pins.patch` | `1b5e768` | binner_dev_1 |
 | `eco_hold_at_sink.patch`, `eco_hold_without_drive.patch` (the first and second ECO forms) | `79b4bc7` | binner_route_8 |
-| `eco_block_branches.patch` | `79b4bc7` | binner_clone_trial_1 |
+| `eco_block_branches.patch` (its rule is in the ECO stage since binner_route_11) | `79b4bc7` | binner_clone_trial_1 |
 
 ## Layout
 
