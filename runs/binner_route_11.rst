@@ -207,5 +207,7 @@ log above is from the build's own output, and the clock picture
 ``runs/binner_clock.png`` is drawn from the final database by
 ``flow/scripts/clock_picture.tcl``.
 
-Not run for this build: the release run on a clean checkout and ``make
-handoff-collect``.
+``signoff run --release`` on the same build then passed at both levels with
+the record compared (``signoff_lane_18``: 29 checks, ``signoff_binner_21``:
+31 checks). Not run for this build: the release run on a clean checkout and
+``make handoff-collect``.

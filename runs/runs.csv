@@ -120,3 +120,5 @@ signoff_binner_19,2026-12-25,binner,signoff --record on binner_route_11: FAIL on
 signoff_binner_20,2026-12-25,binner,signoff --record on binner_route_11 run alone: SIGNOFF PASS (30 checks); port skew 0.324 ns at ss; mutants 27/30 and 17/20,0.141,0.000,0.089,0,0,374468,26516 synthesized
 own_checks_15,2026-12-25,both,own checks on binner_route_11: all pass but skew (lane 270 top 537 flat 537 ps at ss; top and flat 240 at ff within); flat timing +0.141/+0.065; view_match 0/80 over 25 ps (largest -0.008); IR 0.387% both (top VSS 6.57 mV); reset crossing pass,0.141,0.000,0.065,,,,
 port_budgets_5,2026-12-25,both,scripts/port_budgets.sh on lane_route_4 and binner_route_11 into a scratch file: every port within the lane's budgets (link_done -0.06 against -0.23); sdc/lane/budgets.tcl unchanged,,,,,,,
+signoff_lane_18,2026-12-25,lane,signoff --release on the build of binner_route_11 (not a clean checkout): SIGNOFF PASS (29 checks incl. record),0.160,,0.048,0,0,189194,21405 synthesized
+signoff_binner_21,2026-12-25,binner,signoff --release on the build of binner_route_11 (not a clean checkout): SIGNOFF PASS (31 checks incl. record levels DRC LVS antenna),0.141,0.000,0.089,0,0,374468,26516 synthesized

@@ -21,9 +21,10 @@ The figures below come from run binner_route_11 and its sign-off: commit
 is that of lane_route_4, unchanged. `make signoff-lane signoff-binner own-checks` gave
 SIGNOFF PASS at both levels with the figures recorded (signoff_lane_17,
 signoff_binner_20) and every own check passing but skew (own_checks_15).
-No release run from a clean checkout and no run under the release bars was
-made for this state: the last release is 1.3 (tag `v1.3`), whose figures
-are in runs/release_5.rst.
+`signoff run --release` on the same build then passed at both levels with
+the record compared (signoff_lane_18, signoff_binner_21). No release run
+from a clean checkout was made for this state: the last release is 1.3
+(tag `v1.3`), whose figures are in runs/release_5.rst.
 
 Against release 1.3, the APB registers act on the core's answer (a refused
 start, or `done` and `fail` at the end of a self-test) three `pclk` edges
@@ -59,7 +60,7 @@ typical Liberty view with a 10% derate and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels, DRC and LVS clean (the release bars were not run on this build) | signoff_lane_17, signoff_binner_20 |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels, DRC and LVS clean; under the release bars with the record compared: lane 29 checks, top 31 checks | signoff_lane_17, signoff_binner_20; release bars: signoff_lane_18, signoff_binner_21 |
 | core clock, setup at ss | 12.0 ns, slack at least 0 | lane +0.160 ns; top +0.141 ns in every mode | signoff_lane_17, signoff_binner_20 |
 | hold and removal at ss and ff | slack at least 0 | lane +0.048 ns; top +0.089 ns (a merge FIFO register at ff), +0.169 ns on the output `prdata[12]` in `shift` | signoff_lane_17, signoff_binner_20 |
 | flat timing, both levels, 3 modes, ss and ff | no violation | met in every mode and corner: setup +0.141 ns at ss, hold +0.065 ns at ff (a lane register) | `scripts/flat_timing.tcl` in own_checks_15 |
@@ -83,8 +84,8 @@ typical Liberty view with a 10% derate and is an estimate.
 
 ## What is closed and what is open
 
-Closed: both levels pass the sign-off command (signoff_lane_17,
-signoff_binner_20), with setup, hold, slew, capacitance, clock pin slew,
+Closed: both levels pass the sign-off command, also under the release bars
+(signoff_lane_17, signoff_binner_20; signoff_lane_18, signoff_binner_21), with setup, hold, slew, capacitance, clock pin slew,
 port register skew, antennas, DRC and LVS clean, and flat timing across both
 levels meets in all three modes at ss and ff (own_checks_15). Each clock
 domain takes the other domain's reset through a synchronizer of its own, the
@@ -174,7 +175,7 @@ four-state reset check and the reset crossing test with their bad inputs,
 the lane through global placement with the floorplan and scan checks, the
 scan shift through every lane chain, `signoff run --early` on the placed lane and on the
 synthesized top, and the bad inputs of the shift test and the skew script
-(28 minutes on 15 cores for commit `319bff6`).
+(26 minutes on 15 cores for commit `a976321`, beside a sign-off run).
 
 `make signoff` builds both levels to GDS from a clean checkout (the top on
 the routed lane's views), runs `signoff run` on each level and then
