@@ -72,6 +72,13 @@ check view_match VIEW_MATCH_WORK=build/view_match \
   VIEW_MATCH_TOP=$signoff_top VIEW_MATCH_LANE=$signoff_lane VIEW_MATCH_VIEWS=build/lane/views \
   sta -no_init -no_splash -exit scripts/view_match.tcl
 
+# Antenna ratios on each level's GDS, with the wires and gates inside the
+# lane and the SRAMs (the small layouts of tests/gds_antenna show it failing)
+check gds_antenna_lane klayout -b -r scripts/gds_antenna.drc -rd input=$(pwd)/$lane/6_final.gds \
+  -rd topcell=lane -rd top_metal=met4 -rd report=$(pwd)/$logs/gds_antenna_lane.lyrdb -rd threads=8
+check gds_antenna_binner klayout -b -r scripts/gds_antenna.drc -rd input=$(pwd)/$top_final/6_final.gds \
+  -rd topcell=binner -rd report=$(pwd)/$logs/gds_antenna_binner.lyrdb -rd threads=8
+
 # IR drop with every SRAM marching, and the lane's utilization
 check ir_drop_bist IR_TOP_DB=$top_final/6_final.odb IR_LANE_DB=$lane/6_final.odb IR_WORK=build/ir_drop \
   openroad -no_init -no_splash -exit scripts/ir_drop.tcl

@@ -2,8 +2,8 @@
 
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci bench mutants xcheck crossing lane-scan scan-bad-inputs
-ci: bench mutants xcheck crossing lane-place lane-check lane-scan lane-early binner-early scan-bad-inputs
+.PHONY: ci bench mutants xcheck crossing lane-scan scan-bad-inputs gds-antenna-cases
+ci: bench mutants xcheck crossing lane-place lane-check lane-scan lane-early binner-early scan-bad-inputs gds-antenna-cases
 
 bench:
 	signoff run signoff/binner.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_binner_bench
@@ -31,3 +31,7 @@ lane-scan: lane-place
 scan-bad-inputs: lane-scan lane-cts
 	sh tests/scan_shift/bad_input.sh
 	sh tests/clock_skew/bad_input.sh
+
+# The GDS antenna check on small layouts of known verdict, bad ones among them
+gds-antenna-cases:
+	sh tests/gds_antenna/run.sh

@@ -298,7 +298,14 @@ while {$rounds < 2} {
     }
     set diode [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2] eco_antenna_[llength $added]_$rounds]
     [$diode findITerm DIODE] connect $net
-    $diode setLocation {*}[$cell getLocation]
+    # Beside the pin: a block's pin lies on its edge, far from its origin
+    set iterm [$cell findITerm [file tail $pin_name]]
+    if {[[$cell getMaster] isBlock] && $iterm ne "NULL"} {
+      set box [$iterm getBBox]
+      $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      $diode setLocation {*}[$cell getLocation]
+    }
     $diode setPlacementStatus PLACED
     lappend added $diode
     set wire [$net getWire]

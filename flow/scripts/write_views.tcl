@@ -187,6 +187,48 @@ if {$routed} {
   puts "wrote $view"
 }
 
+# Abstract. write_abstract_lef gives the pins no antenna values, and with no
+# gate area on an input pin the top's antenna check and repair pass over the
+# net into it, whatever its length. Every input pin that lacks one gets the
+# gate area of 0.06 um2 that the SRAM views' inputs get, so that the top's
+# repair breaks or protects its long wires into the lane. In the routed
+# lane each input pin drives 0.126 um2 of gate or more, or none; the lane's
+# own wire from pin to gate is checked in the lane, and both together by
+# scripts/gds_antenna.drc on the top's GDS.
 if {$corner eq "tt_025C_1v80"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/lane.lef
+  set lef $::env(VIEW_DIR)/lane.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set channel [open $lef]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set has_area {}
+  set pin ""
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
+    if {[regexp {^\s*ANTENNAGATEAREA\s} $line] && $pin ne ""} {
+      dict set has_area $pin 1
+    }
+  }
+  set out {}
+  set added 0
+  set inputs 0
+  set pin ""
+  foreach line $lines {
+    lappend out $line
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
+    if {[regexp {^(\s*)DIRECTION\s+INPUT\s*;} $line -> indent] && $pin ne ""} {
+      incr inputs
+      if {![dict exists $has_area $pin]} {
+        lappend out "${indent}ANTENNAGATEAREA 0.06 ;"
+        incr added
+      }
+    }
+  }
+  if {$inputs == 0 || $added + [dict size $has_area] < $inputs} {
+    error "lane.lef: $inputs input pins found, $added given a gate area"
+  }
+  set channel [open $lef w]
+  puts -nonewline $channel [join $out "\n"]
+  close $channel
+  puts "lane.lef: $added of $inputs input pins given a gate area of 0.06 um2"
 }
