@@ -67,6 +67,22 @@ named register near the mean clock arrival of this layout, so they must be
 written again for a new layout. The top's own abstract and timing model are
 not produced yet.
 
+Antennas across the lane's edge
+-------------------------------
+
+The lane's abstract gives each input pin a gate area
+(``ANTENNAGATEAREA 0.06``), as the SRAM views' run-time copies do, since the
+abstract that OpenROAD writes has no antenna values and an antenna check on
+the top would otherwise pass over every net into a lane. In the routed lane
+each input pin drives 0.126 um2 of gate or more, or none; the lane's own wire
+from its pin to that gate is checked in the lane. A top that places the lane
+must repair its nets into the lane's pins against that gate area. Here a
+lane input whose wire along the lane's top edge stays over the limit, or
+needs ten or more diodes, gets a ``buf_8`` beside the pin and a diode on the
+wire into it (``flow/scripts/eco_antenna.tcl``). ``scripts/gds_antenna.drc``
+checks the ratios on the streamed GDS with the lane's and the SRAMs' wires
+and gates included.
+
 Outline
 -------
 

@@ -106,13 +106,13 @@ binner-early: binner-synth
 	signoff run signoff/binner.toml --early $(call results,binner)/1_2_yosys.v --out build/signoff_binner_early
 
 # Hold, slew and setup ECO on the routed top, driven by flat timing of the
-# routed levels: the top's ECO variant starts from the base variant's final
-# database. Keyed like the stages, on the routed top and lane and the scripts.
+# routed levels, after the antenna ECO at the lanes' pins: the top's ECO
+# variant starts from the base variant's final database. Keyed like the stages, on the routed top and lane and the scripts.
 ECO_FLAT := $(BUILD)/flat_eco
 eco_results := $(BUILD)/binner/results/sky130hd/binner/eco
 orfs_eco = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/binner/config.mk WORK_HOME=$(BUILD)/binner FLOW_VARIANT=eco
-eco_inputs = sha256sum flow/common.mk flow/binner/config.mk sdc/binner/*.sdc flow/scripts/eco.tcl flow/scripts/timing_netlist.tcl \
+eco_inputs = sha256sum flow/common.mk flow/binner/config.mk sdc/binner/*.sdc flow/scripts/eco.tcl flow/scripts/eco_antenna.tcl flow/scripts/timing_netlist.tcl \
   scripts/flat_timing.tcl scripts/spef_join.tcl scripts/worst_paths.tcl
 .PHONY: binner-eco
 binner-eco: binner-final
@@ -126,6 +126,7 @@ binner-eco: binner-final
 	  mkdir -p $(eco_results) && \
 	  cp -r $(BUILD)/binner/objects/sky130hd/binner/base $(BUILD)/binner/objects/sky130hd/binner/eco && \
 	  for ext in odb sdc spef; do cp $(call results,binner)/6_final.$$ext $(eco_results)/eco_input.$$ext || exit 1; done && \
+	  cp $(eco_results)/eco_input.odb $(eco_results)/5_route.odb && cp $(eco_results)/eco_input.sdc $(eco_results)/5_route.sdc && \
 	  mkdir -p $(ECO_FLAT) && \
 	  NETLIST_DB=$(call results,binner)/6_final.odb NETLIST_OUT=$(ECO_FLAT)/binner.v \
 	    openroad -exit -no_splash -no_init flow/scripts/timing_netlist.tcl > $(ECO_FLAT)/binner_netlist.log 2>&1 && \
@@ -142,6 +143,7 @@ binner-eco: binner-final
 	  done; done; wait && \
 	  test $$(ls $(eco_results)/own_*.endpoints | wc -l) -eq 6 && \
 	  cat $(ECO_FLAT)/*.hold_endpoints $(eco_results)/own_*.endpoints > $(eco_results)/hold_endpoints && \
+	  $(orfs_eco) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_antenna.tcl RUN_LOG_NAME_STEM=eco_antenna run && \
 	  $(orfs_eco) ECO_ENDPOINTS=$(eco_results)/hold_endpoints RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
 	    RUN_LOG_NAME_STEM=eco run && \
 	  $(orfs_eco) do-finish do-gds && \
