@@ -1,7 +1,9 @@
 #!/bin/sh
 # The project's own checks on the routed levels, for what signoff does not measure.
-# Every check runs; the table at the end gives each one's result, and the
-# script fails if any check failed or could not run.
+# Every check runs, or only those named as arguments; the table at the end
+# gives each one's result, and the script fails if any check failed, could
+# not run, or was named and does not exist. OWN_CHECKS_LOGS names the folder
+# of logs and summary (build/own_checks unless given).
 set -u
 cd "$(dirname "$0")/.."
 
@@ -11,13 +13,19 @@ top=build/binner/results/sky130hd/binner/base
 top_final=build/binner/results/sky130hd/binner/eco
 signoff_lane=build/signoff/lane
 signoff_top=build/signoff/binner
-logs=build/own_checks
+logs=${OWN_CHECKS_LOGS:-build/own_checks}
 mkdir -p $logs
 : > $logs/summary.txt
+: > $logs/not_run.txt
 
+only=" $* "
 check() {
   name=$1
   shift
+  if [ "$only" != "  " ] && [ "${only#* $name }" = "$only" ]; then
+    printf '%-24s %s\n' "$name" "not run (not named)" >> $logs/not_run.txt
+    return
+  fi
   echo "== $name"
   env "$@" > $logs/$name.log 2>&1
   status=$?
@@ -87,4 +95,14 @@ check utilization_lane UTIL_WORK=build/utilization \
 
 echo
 cat $logs/summary.txt
-! grep -qv ' pass$' $logs/summary.txt
+if [ -s $logs/not_run.txt ]; then
+  echo "not run:"
+  cat $logs/not_run.txt
+fi
+for name in "$@"; do
+  if ! grep -q "^$name " $logs/summary.txt; then
+    echo "no check named $name"
+    exit 2
+  fi
+done
+test -s $logs/summary.txt && ! grep -qv ' pass$' $logs/summary.txt

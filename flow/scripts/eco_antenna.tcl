@@ -11,9 +11,11 @@
 # buffer gets a diode beside it, and any other pin over a limit a diode
 # beside its cell. Only the new cells move, and only the touched nets are
 # routed again; the router moves neighbours too, so the check is repeated,
-# up to four rounds. Buffering every lane pin whose net carried 10 diodes or
-# more (194 pins) left the incremental global router running for over 30
-# minutes and was stopped. The stage fails if any pin is still over a limit.
+# up to six rounds. In binner_route_12 four rounds left 14, 12, 5, 2 and
+# then 5 pins over a limit, and buffering every lane pin whose net carried 10
+# diodes or more (194 pins) left the incremental global router running for
+# over 30 minutes. Pins still over a limit are listed and left to
+# sign-off's antenna check, which fails on them.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -69,7 +71,7 @@ proc place_beside {inst x y} {
 set report $::env(REPORTS_DIR)/eco_antenna.log
 set rounds 0
 set added_total 0
-while {$rounds < 4} {
+while {$rounds < 6} {
   set violating [violating_pins $report]
   puts "ECO antenna: round $rounds, [dict size $violating] pins over a limit"
   if {![dict size $violating]} break
@@ -166,9 +168,10 @@ while {$rounds < 4} {
 }
 
 set violating [violating_pins $report]
-if {[dict size $violating]} {
-  error "ECO antenna: [dict size $violating] pins still over a limit: [dict keys $violating]"
-}
-puts "ECO antenna: $added_total cells added, no pin over a limit"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+if {[dict size $violating]} {
+  puts "ECO antenna: $added_total cells added; [dict size $violating] pins still over a limit, left to sign-off's antenna check: [dict keys $violating]"
+} else {
+  puts "ECO antenna: $added_total cells added, no pin over a limit"
+}
