@@ -76,12 +76,16 @@ abstract that OpenROAD writes has no antenna values and an antenna check on
 the top would otherwise pass over every net into a lane. In the routed lane
 each input pin drives 0.126 um2 of gate or more, or none; the lane's own wire
 from its pin to that gate is checked in the lane. A top that places the lane
-must repair its nets into the lane's pins against that gate area. Here a
-lane input whose wire along the lane's top edge stays over the limit, or
-needs ten or more diodes, gets a ``buf_8`` beside the pin and a diode on the
-wire into it (``flow/scripts/eco_antenna.tcl``). ``scripts/gds_antenna.drc``
+must repair its nets into the lane's pins against that gate area: here a
+lane input still over the limit after the flow's repair gets a ``buf_8``
+beside the pin and a diode on the wire into it
+(``flow/scripts/eco_antenna.tcl``), which has not yet brought every pin
+under the limit (runs/binner_route_12.rst). The lane's output pins carry no
+antenna values, and on some outputs the wire inside the lane is joined to
+its driver only above met3, so a gate at the top can be over the limit with
+that wire although both levels' checks pass. ``scripts/gds_antenna.drc``
 checks the ratios on the streamed GDS with the lane's and the SRAMs' wires
-and gates included.
+and gates included, and sees both cases.
 
 Outline
 -------

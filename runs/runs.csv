@@ -122,3 +122,12 @@ own_checks_15,2026-12-25,both,own checks on binner_route_11: all pass but skew (
 port_budgets_5,2026-12-25,both,scripts/port_budgets.sh on lane_route_4 and binner_route_11 into a scratch file: every port within the lane's budgets (link_done -0.06 against -0.23); sdc/lane/budgets.tcl unchanged,,,,,,,
 signoff_lane_18,2026-12-25,lane,signoff --release on the build of binner_route_11 (not a clean checkout): SIGNOFF PASS (29 checks incl. record),0.160,,0.048,0,0,189194,21405 synthesized
 signoff_binner_21,2026-12-25,binner,signoff --release on the build of binner_route_11 (not a clean checkout): SIGNOFF PASS (31 checks incl. record levels DRC LVS antenna),0.141,0.000,0.089,0,0,374468,26516 synthesized
+lane_route_5,2026-12-26,lane,final from an empty build folder with the flow of 7d36eab (the lane's inputs unchanged); figures equal to lane_route_4,0.160,0.000,0.048,0,0,189194,23206
+signoff_lane_19,2026-12-26,lane,signoff --record on lane_route_5: SIGNOFF PASS (28 checks); record unchanged,0.160,,0.048,0,0,189194,21405 synthesized
+gds_antenna_1,2026-12-26,lane,scripts/gds_antenna.drc on the GDS of lane_route_5: no gate over a limit (213174 gates; highest 390.7 against 400 on met2); 98 s,,,,,,,
+binner_route_12,2026-12-26,binner,final (base variant) from an empty build folder on the views of lane_route_5 with ANTENNAGATEAREA 0.06 on the lane's 121 input pins: global route 883 antenna violations then 1391 jumpers and 8671 diodes; detailed route 1793 diodes more; 13 nets left over (11 lane inputs); 10464 diodes in all; flow's setup -0.24 ns (pool0 read data) before any ECO,-0.24,-0.66,,0,0,,
+gds_antenna_2,2026-12-26,binner,scripts/gds_antenna.drc on the base GDS of binner_route_12: 12 gates of 6 nets over on met3 (a u_lane0 input 5365 against 2956; place6711/A 1098.6 against 400; bank0-3/_238_/B on each lane's state_write_data[2] 1061.5 against 400); 15.5 min on one thread,,,,,,,
+binner_eco_antenna_trial_1,2026-12-26,binner,antenna ECO on binner_route_12 with a buf_8 and a diode beside every lane pin over a limit or on a net of 10 diodes or more (194 pins): incremental global route still in maze routing after 30 min; stopped,,,,,,,
+binner_eco_antenna_1,2026-12-26,binner,antenna ECO stage (eco_antenna.tcl of 48057db) on binner_route_12: 14 12 5 2 and then 5 pins over a limit in four rounds; stage failed; hold ECO and sign-off not run,,,,,,,
+ci_48057db,2026-12-26,both,make ci by .ci/run on a fresh clone with an empty HOME: exit 0 in 36 min beside a layout run,,,,,,,
+ci_2abc5b8,2026-12-26,both,make ci by .ci/run on a fresh clone with an empty HOME: exit 0 in 39 min beside a layout run,,,,,,,

@@ -14,6 +14,21 @@ over APB, and scan. It is implemented in sky130hd with OpenROAD-flow-scripts.
 
 ## State of this commit
 
+The flow on this commit is not the one that made the figures below. The
+lane's abstract now gives every input pin an antenna gate area
+(`ANTENNAGATEAREA 0.06`), so that the top's antenna check and repair see the
+nets into the lanes, and the top's ECO gains an antenna stage ahead of the
+hold ECO (`flow/scripts/eco_antenna.tcl`). A top built with it from an empty
+build folder (binner_route_12) has not reached sign-off: the flow's repair
+left 13 nets over the limit, ten of them into `u_lane0`, and the antenna
+stage's rounds left 5 lane pins over, so the hold ECO and sign-off were not
+run on it (runs/binner_route_12.rst). The lane built with it
+(lane_route_5) passed sign-off with the figures of lane_route_4
+(signoff_lane_19). `scripts/gds_antenna.drc` now measures antenna ratios on
+the GDS with the lanes' and SRAMs' wires and gates; it was not run on
+binner_route_11, whose lane abstract had no antenna values, so the antenna
+figures of that top count no wire into a lane.
+
 The figures below come from run binner_route_11 and its sign-off: commit
 `1a38665` for the RTL, benches and constraints, with the flow of `35191c5`
 (the tree stage and the ECO stage changed in between). The commits after
@@ -68,7 +83,8 @@ typical Liberty view with a 10% derate and is an estimate.
 | lane size | 16,000 cells (ceiling 32,000) | 21,405 after synthesis, six edge evaluators | signoff_lane_17 |
 | top size | 15,000 cells (ceiling 30,000) | 26,516 of its own after synthesis | signoff_binner_20 |
 | outline (locked goals) | lane at most 373,600 um2, top at most 6,480,000 um2 | lane 715.3 x 522.24 um (373,558 um2, 53.5% routed); top 3,600 x 1,800 um | signoff_lane_17, signoff_binner_20 |
-| routing | no overflow, no DRC marker | both levels DRC and LVS clean; 0 router violations and 0 antenna violations after the top's ECO | signoff_lane_17, signoff_binner_20 |
+| routing | no overflow, no DRC marker | both levels DRC and LVS clean; 0 router violations and 0 antenna violations after the top's ECO by the flow's check, which saw no gate at the lanes' inputs | signoff_lane_17, signoff_binner_20 |
+| antennas on the GDS, with the lanes' and SRAMs' shapes | the technology LEF's side-area ratios | lane: none over (highest 390.7 against 400, met2); top with the lane's antenna values, after the flow's repair and before its ECO: 12 gates of 6 nets over on met3 (worst 5,365 against 2,956, a `u_lane0` input), not signed off; binner_route_11 not measured | `scripts/gds_antenna.drc`: gds_antenna_1 (lane_route_5), gds_antenna_2 (binner_route_12) |
 | slew, capacitance, clock pin slew | Liberty and SDC limits | none over; top clock pin slew 122 ps (limit 150) | signoff_binner_20 |
 | scan | at most 32 chains, shortest at least 90% of longest | 24 chains of 753 to 755 registers; shift passes through every chain on the final netlists | `scripts/check_scan.tcl`, `tests/scan_shift/run.sh` in own_checks_15 |
 | skew | 150 ps in a lane, 300 ps flat | lane 270 ps at ss (miss), 143 at tt, 101 at ff; top 537 ps at ss (miss), 304 at tt (miss), 240 at ff; flat 537 ps at ss (miss) and 240 at ff | `scripts/clock_skew.tcl` in own_checks_15 (at tt by hand: lane on lane_route_4, top on binner_route_11) |
@@ -86,7 +102,7 @@ typical Liberty view with a 10% derate and is an estimate.
 
 Closed: both levels pass the sign-off command, also under the release bars
 (signoff_lane_17, signoff_binner_20; signoff_lane_18, signoff_binner_21), with setup, hold, slew, capacitance, clock pin slew,
-port register skew, antennas, DRC and LVS clean, and flat timing across both
+port register skew, antennas by the flow's check, DRC and LVS clean, and flat timing across both
 levels meets in all three modes at ss and ff (own_checks_15). Each clock
 domain takes the other domain's reset through a synchronizer of its own, the
 APB registers act on the core's answer only once a core reset that came
@@ -105,6 +121,21 @@ port 1 read and the hand-off documents and generators.
 
 Open, each with its figure and cause in `signoff/pending` or its run record:
 
+- Antennas across the lanes' edge. With the lane's input pins given a gate
+  area of 0.06 um2, the flow's repair on binner_route_12 added 1,391
+  jumpers and 10,464 diodes and left 13 nets over the limit, 12 of them
+  into lane inputs. Ten of them end at the west end of the top edge of
+  `u_lane0` (x 321 to 385 um), where the lane's command pins sit, and run
+  there along the edge on met3 or met5 from buffers 316 to 869 um east. The antenna ECO stage put a `buf_8` and a
+  diode beside each such pin, but each round's reroute moved others over:
+  14, 12, 5, 2 and 5 pins in four rounds. A buffer beside every lane input
+  pin before placement, so that the long wire ends on a real gate, was not
+  tried. The GDS check on the same top found 6 nets over (one `u_lane0`
+  input, one top buffer, and the four SRAM collar gates on each lane's
+  `state_write_data[2]`, a lane output whose wire inside the lane the lane's
+  driver joins only above met3; the lane's abstract has no antenna values on
+  its outputs either). binner_route_11, the top that the figures come from,
+  was built before the lane's abstract had antenna values (runs/binner_route_12.rst).
 - Skew: 270 ps inside the lane at ss (three attempts; the best trial,
   176 ps, cost 107 ps of setup and was not adopted,
   runs/lane_clock_trial_3.rst), and 537 ps over the top's sinks and flat
@@ -174,8 +205,9 @@ checks on both levels (the lane's with its own testbench and the top's), the
 four-state reset check and the reset crossing test with their bad inputs,
 the lane through global placement with the floorplan and scan checks, the
 scan shift through every lane chain, `signoff run --early` on the placed lane and on the
-synthesized top, and the bad inputs of the shift test and the skew script
-(26 minutes on 15 cores for commit `a976321`, beside a sign-off run).
+synthesized top, the bad inputs of the shift test and the skew script, and
+the GDS antenna check on five small layouts of known verdict
+(36 minutes on 15 cores for commit `48057db`, beside a layout run).
 
 `make signoff` builds both levels to GDS from a clean checkout (the top on
 the routed lane's views), runs `signoff run` on each level and then
@@ -186,8 +218,10 @@ writes, with each register that samples the other domain's reset split at
 random between the old and the new level, and the end and acknowledge
 synchronizers resolving one edge late at random), clock skew per
 level and flat, flat timing across both levels in all three modes, the lane's
-timing views against flat timing, IR drop with every SRAM marching, and the
-lane's utilization. From an empty build folder it took 118 minutes in
+timing views against flat timing, antenna ratios on each level's GDS with
+the lanes' and SRAMs' shapes, IR drop with every SRAM marching, and the
+lane's utilization (`scripts/own_checks.sh NAME...` runs only the checks
+named). From an empty build folder it took 118 minutes in
 release_4: 81 of build, 26 of sign-off at both levels and 11 of own checks.
 It exits with status 1 while the skew checks fail. `make signoff
 SIGNOFF_FLAGS=--release` applies the release bars
@@ -229,7 +263,7 @@ record says how it was run.
 | `tests/` | the lane's testbench, the project's own checks with their bad inputs, and the CI targets |
 | `sdc/` | constraints per level and mode (`func`, `shift`, `bist`) |
 | `flow/` | flow settings, hook scripts and the sign-off and hand-off targets |
-| `scripts/` | floorplan, scan, skew, flat timing, IR drop and utilization checks |
+| `scripts/` | floorplan, scan, skew, flat timing, GDS antenna, IR drop and utilization checks |
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `doc/` | specification, plan, review table and integration notes |
 | `runs/` | run tables, run records and layout pictures |
