@@ -135,3 +135,15 @@ What this shows
   which neither level's check sees. The lane's abstract could state that
   wire (``ANTENNAPARTIALMETALSIDEAREA``), or the lane could join its output
   drivers to their pins below met4. Not tried.
+
+Six rounds (binner_eco_antenna_2)
+---------------------------------
+
+The stage in its present form (``2abc5b8``: six rounds, its database
+written whatever is left) ran again on the same base database on eight
+threads. Its first five rounds gave the first run's counts, and the pins of
+rounds 1 and 4 match it by name; the round counts were 14, 12, 5, 2, 5 and
+3, and after the sixth round's reroute
+no pin was over the flow's limit, with 77 cells added (buffers and diodes).
+The run took 72 minutes. The hold ECO (``eco.tcl``) then started on it; its
+result, the GDS check and sign-off are not in this record.

@@ -131,3 +131,4 @@ binner_eco_antenna_trial_1,2026-12-26,binner,antenna ECO on binner_route_12 with
 binner_eco_antenna_1,2026-12-26,binner,antenna ECO stage (eco_antenna.tcl of 48057db) on binner_route_12: 14 12 5 2 and then 5 pins over a limit in four rounds; stage failed; hold ECO and sign-off not run,,,,,,,
 ci_48057db,2026-12-26,both,make ci by .ci/run on a fresh clone with an empty HOME: exit 0 in 36 min beside a layout run,,,,,,,
 ci_2abc5b8,2026-12-26,both,make ci by .ci/run on a fresh clone with an empty HOME: exit 0 in 39 min beside a layout run,,,,,,,
+binner_eco_antenna_2,2026-12-26,binner,antenna ECO stage (eco_antenna.tcl of 2abc5b8: six rounds) on binner_route_12 base: 14 12 5 2 5 and 3 pins over in its rounds and none after the sixth; 77 cells added; 72 min; hold ECO started and not recorded; no GDS check or sign-off,,,,,,,

@@ -20,9 +20,12 @@ lane's abstract now gives every input pin an antenna gate area
 nets into the lanes, and the top's ECO gains an antenna stage ahead of the
 hold ECO (`flow/scripts/eco_antenna.tcl`). A top built with it from an empty
 build folder (binner_route_12) has not reached sign-off: the flow's repair
-left 13 nets over the limit, ten of them into `u_lane0`, and the antenna
-stage's rounds left 5 lane pins over, so the hold ECO and sign-off were not
-run on it (runs/binner_route_12.rst). The lane built with it
+left 13 nets over the limit, ten of them into `u_lane0`. The antenna stage
+in its first form stopped after four rounds with 5 lane pins over; in its
+present form (`2abc5b8`, six rounds) it left no pin over the flow's check
+after 14, 12, 5, 2, 5 and 3 pins in its rounds, with 77 cells added
+(binner_eco_antenna_2). The hold ECO, the GDS check and sign-off have not
+been run on that result (runs/binner_route_12.rst). The lane built with it
 (lane_route_5) passed sign-off with the figures of lane_route_4
 (signoff_lane_19). `scripts/gds_antenna.drc` now measures antenna ratios on
 the GDS with the lanes' and SRAMs' wires and gates; it was not run on
@@ -126,11 +129,13 @@ Open, each with its figure and cause in `signoff/pending` or its run record:
   jumpers and 10,464 diodes and left 13 nets over the limit, 12 of them
   into lane inputs. Ten of them end at the west end of the top edge of
   `u_lane0` (x 321 to 385 um), where the lane's command pins sit, and run
-  there along the edge on met3 or met5 from buffers 316 to 869 um east. The antenna ECO stage put a `buf_8` and a
-  diode beside each such pin, but each round's reroute moved others over:
-  14, 12, 5, 2 and 5 pins in four rounds. A buffer beside every lane input
-  pin before placement, so that the long wire ends on a real gate, was not
-  tried. The GDS check on the same top found 6 nets over (one `u_lane0`
+  there along the edge on met3 or met5 from buffers 316 to 869 um east.
+  The antenna ECO stage puts a `buf_8` and a diode beside each such pin;
+  each round's reroute moved others over, and the stage reached no pin
+  over the flow's check only in its sixth round (binner_eco_antenna_2).
+  The hold ECO, the GDS check and sign-off have not run on that top. A
+  buffer beside every lane input pin before placement, so that the long
+  wire ends on a real gate, was not tried. The GDS check on the same top found 6 nets over (one `u_lane0`
   input, one top buffer, and the four SRAM collar gates on each lane's
   `state_write_data[2]`, a lane output whose wire inside the lane the lane's
   driver joins only above met3; the lane's abstract has no antenna values on
@@ -207,7 +212,7 @@ the lane through global placement with the floorplan and scan checks, the
 scan shift through every lane chain, `signoff run --early` on the placed lane and on the
 synthesized top, the bad inputs of the shift test and the skew script, and
 the GDS antenna check on five small layouts of known verdict
-(36 minutes on 15 cores for commit `48057db`, beside a layout run).
+(39 minutes on 15 cores for commit `2abc5b8`, beside a layout run).
 
 `make signoff` builds both levels to GDS from a clean checkout (the top on
 the routed lane's views), runs `signoff run` on each level and then
