@@ -135,8 +135,8 @@ Open, each with its figure and cause in `signoff/pending` or its run record:
   over the flow's check only in its sixth round (binner_eco_antenna_2).
   The hold ECO, the GDS check and sign-off have not run on that top. A
   buffer beside every lane input pin before placement, so that the long
-  wire ends on a real gate, was not tried. The GDS check on the same top found 6 nets over (one `u_lane0`
-  input, one top buffer, and the four SRAM collar gates on each lane's
+  wire ends on a real gate, was not tried. The GDS check on that top
+  before its ECO (gds_antenna_2) found 6 nets over (one `u_lane0` input, one top buffer, and the four SRAM collar gates on each lane's
   `state_write_data[2]`, a lane output whose wire inside the lane the lane's
   driver joins only above met3; the lane's abstract has no antenna values on
   its outputs either). binner_route_11, the top that the figures come from,
