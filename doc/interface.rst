@@ -483,16 +483,18 @@ Four cases are slower than these rules. A tile that a sweep reads (every
 operation but ``FRAME``) is visited at least 5 cycles after the visit at which
 an earlier sweep wrote it (every operation but ``FILL``, and the first sweep of
 a ``FILL`` with 7 or 8 edges), so it can wait up to 4 cycles, and the tiles
-behind it wait with it. A ``PUSH`` tile that needs a node waits for one where
-both lanes of a pair link in the same cycles and at the start of the first
-``PUSH`` after a ``FRAME``, while the pools restart, within the bound of 304
-cycles for the sweep. A ``FILL`` tile that would be visited 5 to 8 cycles
-after a tile that the ``PUSH`` before it linked in the lane waits until 9
-cycles after that visit, or up to 8 cycles longer where both lanes of the
-pair link in the same cycles, and the tiles behind it wait with it. A
-``FILL`` swept right behind a ``FILL`` whose last tile in a lane gave a
-record waits one cycle in that lane for that fill's end mark. The records and
-the end of that sweep come one cycle later, but not its start.
+behind it wait with it. A ``PUSH`` tile with a partial class waits for a node
+address and a write credit where both lanes of a pair link in the same cycles
+and at the start of the first ``PUSH`` after a ``FRAME``, while the pools
+restart, within the bound of 304 cycles for the sweep. It waits even where its
+top of stack then gives it no node. A ``FILL`` tile that would be visited 5 to
+8 cycles after a tile that the ``PUSH`` before it linked in the lane waits
+until 9 cycles after that visit, or up to 8 cycles longer where both lanes of
+the pair link in the same cycles, and the tiles behind it wait with it. A
+``FILL`` that sweeps a lane once, swept right behind a ``FILL`` whose last
+tile in that lane gave a record, waits one cycle there for that fill's end
+mark. Its records and the end of its sweep come one cycle later, but not its
+start. A ``FILL`` that sweeps the lane twice does not wait.
 
 ``hub_ready`` stays high while the primitive store has room. The store holds
 512 beats of primitives that the lanes have not yet loaded, so once it is full

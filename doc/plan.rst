@@ -112,10 +112,10 @@ the macro's read port.
 
 The lane keeps the edges of the current and of the next primitive, so the
 next one loads while the current one sweeps and back-to-back primitives sweep
-without a bubble, except the one cycle that a fill tile waits for the end mark
-of a fill whose last tile gave a record. A lane raises ``cmd_ready`` when its
-next-primitive buffer is free, and the broadcast starts a header only when all
-four lanes are ready.
+without a bubble, except the one cycle that a fill tile of a one-pass sweep
+waits for the end mark of a fill whose last tile gave a record. A lane raises
+``cmd_ready`` when its next-primitive buffer is free, and the broadcast starts
+a header only when all four lanes are ready.
 
 The evaluators need no multiplier in the tile loop. When a primitive loads,
 each edge's value at the first tile of the sweep (C + 32 (A tx + B ty)) and
@@ -390,8 +390,7 @@ queue. The lane writes the node (the push's id, the new level, the old head as
 the new head goes into the state word. The state write of a linked tile is
 issued no earlier than its node write request. If the queue is empty and
 ``link_exhausted`` is high, the level becomes partial without a node and
-``status_pool_error`` pulses. If the queue is empty and the pool is not
-exhausted, the lane waits.
+``status_pool_error`` pulses.
 
 Each ``clip_allocator`` keeps a bump pointer from 0 to 512 for its pool and
 grants address {pool, pointer} to one of its two lanes per cycle.
@@ -402,8 +401,13 @@ request it sees. The queue is one entry deeper than the grant round trip, so
 one lane linking a run of partial tiles never waits. The allocator keeps a
 four-entry write buffer per lane, the two lanes alternate on port 0 of the
 pool, and every write returns ``link_done``. A lane has at most four
-(``LINK_CREDITS``) node writes outstanding. Linking therefore slows only
-where both lanes of a pair link in the same cycles.
+(``LINK_CREDITS``) node writes outstanding. A push tile with a partial class
+waits at the merge stage while the queue is empty and the pool is not
+exhausted, or while the queue holds an address and four node writes are
+outstanding. It waits even where its top of stack then gives it no node,
+because the stage decides on the class alone and keeps the word out of the
+retire path. Linking therefore slows only where both lanes of a pair link in
+the same cycles.
 
 *Bentong-BIN interface* (section Clip lists) promises that a node is written
 before any record that names it leaves the binner. The order of request and
