@@ -132,3 +132,4 @@ binner_eco_antenna_1,2026-12-26,binner,antenna ECO stage (eco_antenna.tcl of 480
 ci_48057db,2026-12-26,both,make ci by .ci/run on a fresh clone with an empty HOME: exit 0 in 36 min beside a layout run,,,,,,,
 ci_2abc5b8,2026-12-26,both,make ci by .ci/run on a fresh clone with an empty HOME: exit 0 in 39 min beside a layout run,,,,,,,
 binner_eco_antenna_2,2026-12-26,binner,antenna ECO stage (eco_antenna.tcl of 2abc5b8: six rounds) on binner_route_12 base: 14 12 5 2 5 and 3 pins over in its rounds and none after the sixth; 77 cells added; 72 min; hold ECO started and not recorded; no GDS check or sign-off,,,,,,,
+lane_bench_3,2026-12-26,lane,lane testbench with the end mark 0xC0000000 and the record kind and op codes typed from the interface and plan: with RECORD_END declared logic [0:0] 8/8 runs FAIL (record 40000000 is neither a tile record nor the end mark) at 6 and 8 evaluators where the old testbench passed 8/8; 8/8 PASS without it at 6 and 8; signoff --only lock design bench coverage on the unchanged tree: 4 checks pass (PARTIAL),,,,,,,

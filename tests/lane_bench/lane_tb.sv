@@ -1,9 +1,22 @@
 // Lane testbench at its own ports, standing in for the top's bank, allocator and record FIFO
 module lane_tb;
-  import binner_pkg::*;
-
   localparam int TILES = 152;
   localparam int EVALUATORS = 6;
+
+  // Header operations
+  localparam bit [1:0] OP_FILL = 2'd0;
+  localparam bit [1:0] OP_PUSH = 2'd1;
+  localparam bit [1:0] OP_POP = 2'd2;
+  localparam bit [1:0] OP_FRAME = 2'd3;
+
+  // Record words
+  localparam bit [1:0] RECORD_TILE = 2'd2;
+  localparam bit [31:0] END_MARK = 32'hC000_0000;
+
+  // Record FIFO and node writes
+  localparam int RECORD_FIFO_DEPTH = 32;
+  localparam int RECORD_ALMOST_FULL = 20;
+  localparam int LINK_CREDITS = 4;
 
   localparam bit [1:0] LEVEL_EMPTY = 2'd0;
   localparam bit [1:0] LEVEL_FULL = 2'd1;
@@ -15,7 +28,7 @@ module lane_tb;
 
   logic clk = 0;
   logic rst_n = 0;
-  logic [LANE_SCAN_CHAINS-1:0] scan_out;
+  logic [binner_pkg::LANE_SCAN_CHAINS-1:0] scan_out;
   logic cmd_valid = 0;
   logic [63:0] cmd_data = '0;
   logic cmd_ready;
@@ -468,7 +481,12 @@ module lane_tb;
       return;
     end
     s = fill_sweeps[0];
-    if (data == {RECORD_END, 30'b0}) begin
+    if (data != END_MARK && data[31:30] != RECORD_TILE) begin
+      fail($sformatf("record %08h in FILL id %04h is neither a tile record nor the end mark %08h", data, s.p.id,
+                     END_MARK));
+      return;
+    end
+    if (data == END_MARK) begin
       for (int address = 0; address < TILES; address++) begin
         tile_state t;
         t = model[address];
