@@ -87,6 +87,14 @@ check gds_antenna_lane klayout -b -r scripts/gds_antenna.drc -rd input=$(pwd)/$l
 check gds_antenna_binner klayout -b -r scripts/gds_antenna.drc -rd input=$(pwd)/$top_final/6_final.gds \
   -rd topcell=binner -rd report=$(pwd)/$logs/gds_antenna_binner.lyrdb -rd threads=8
 
+# Output pins of the lane and the SRAMs joined to their drivers at or below
+# the pin's layer (the small blocks of tests/gds_antenna show it failing)
+check pin_join_lane ${PYTHON_EXE:-python3} scripts/pin_join.py $lane/6_final.gds lane build/lane/views/lane.lef
+for sram in sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8; do
+  check pin_join_${sram#sky130_sram_} ${PYTHON_EXE:-python3} scripts/pin_join.py \
+    ${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_sram_macros/gds/$sram.gds $sram build/sram/$sram.lef
+done
+
 # IR drop with every SRAM marching, and the lane's utilization
 check ir_drop_bist IR_TOP_DB=$top_final/6_final.odb IR_LANE_DB=$lane/6_final.odb IR_WORK=build/ir_drop \
   openroad -no_init -no_splash -exit scripts/ir_drop.tcl

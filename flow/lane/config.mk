@@ -28,6 +28,10 @@ export IO_PLACER_V = met2
 
 export PLACE_DENSITY = 0.60
 
+# After global placement the scan chains are stitched and every output
+# port's driver is fixed against its pin
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/lane_place.tcl
+
 # Clock tree: the clock gates and the gated branches are balanced against the
 # free tree before timing repair
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/lane_cts.tcl

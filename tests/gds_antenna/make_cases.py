@@ -67,9 +67,29 @@ def case(path, length, diode_layer=None, tap=False):
     layout.write(path)
 
 
+def pin_case(path, join_layer):
+    """A block whose output pin, a met2 pad at (10, 0.5), is joined to its
+    driver's drain at (0.5, 0.5) through the layers up to join_layer. Writes
+    the block's LEF beside the GDS."""
+    layout = db.Layout()
+    layout.dbu = 0.001
+    cell = layout.create_cell("TOP")
+    box(cell, layout, "diff", 0, 0, 1, 1)
+    stack(cell, layout, 0.5, 0.5, join_layer)
+    stack(cell, layout, 10.0, 0.5, join_layer)
+    box(cell, layout, join_layer, 0.1, 0.1, 10.4, 0.9)
+    layout.write(path)
+    with open(path.replace(".gds", ".lef"), "w") as lef:
+        lef.write("MACRO TOP\n  PIN out\n    DIRECTION OUTPUT ;\n    PORT\n"
+                  "      LAYER met2 ;\n        RECT 9.8 0.3 10.2 0.7 ;\n    END\n"
+                  "  END out\nEND TOP\n")
+
+
 out = sys.argv[1]
 case(f"{out}/short.gds", 100)                        # ratio 321: within
 case(f"{out}/long.gds", 300)                         # ratio 961: over
 case(f"{out}/diode_met1.gds", 300, diode_layer="met1")  # diode joined below met3: within
 case(f"{out}/diode_met4.gds", 300, diode_layer="met4")  # diode joined only above met3: over
 case(f"{out}/tap.gds", 300, tap=True)                # net on a tap: left out
+pin_case(f"{out}/pin_met2.gds", "met2")              # pin joined to its driver on met2
+pin_case(f"{out}/pin_met3.gds", "met3")              # joined only through met3
