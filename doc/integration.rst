@@ -70,22 +70,33 @@ not produced yet.
 Antennas across the lane's edge
 -------------------------------
 
-The lane's abstract gives each input pin a gate area
-(``ANTENNAGATEAREA 0.06``), as the SRAM views' run-time copies do, since the
-abstract that OpenROAD writes has no antenna values and an antenna check on
-the top would otherwise pass over every net into a lane. In the routed lane
-each input pin drives 0.126 um2 of gate or more, or none; the lane's own wire
-from its pin to that gate is checked in the lane. A top that places the lane
-must repair its nets into the lane's pins against that gate area: here a
-lane input still over the limit after the flow's repair gets a ``buf_8``
-beside the pin and a diode on the wire into it
-(``flow/scripts/eco_antenna.tcl``), which has not yet brought every pin
-under the limit (runs/binner_route_12.rst). The lane's output pins carry no
-antenna values, and on some outputs the wire inside the lane is joined to
-its driver only above met3, so a gate at the top can be over the limit with
-that wire although both levels' checks pass. ``scripts/gds_antenna.drc``
-checks the ratios on the streamed GDS with the lane's and the SRAMs' wires
-and gates included, and sees both cases.
+The abstract that OpenROAD writes for the lane has no antenna values, and
+the top's antenna check reads only a gate area and a diffusion area from a
+block's pin. It ignores ``ANTENNAPARTIALMETALSIDEAREA`` and the layer given
+with ``ANTENNADIFFAREA``: on the routed top, a partial met2 and met3 area of
+3,000 um2 on a lane output left the ratio at the gate it drives unchanged,
+and a diffusion area given on met4 raised that gate's met2 limit. So neither
+level may leave the other a wire that these values would have to describe,
+and both directions across the edge are closed in the layout.
+
+Each lane input pin has a gate area of 0.06 um2 in the abstract
+(``ANTENNAGATEAREA 0.06``), as the SRAM views' run-time copies have, and the
+top drives every lane input except the clock and the tied ones from a
+``buf_4`` that is fixed in the rows next to the pin after global placement
+(``flow/scripts/binner_place.tcl``). The long wire at the top then ends on
+that buffer's gate, which the top's check and repair see, and the short wire
+into the lane is joined to the buffer's drain on met1 or met2.
+
+Inside the lane, the driver of every output port (a ``buf_4`` port buffer or
+a tie cell) is fixed against its pin after global placement
+(``flow/scripts/lane_place.tcl``), so that the router joins the pin to the
+driver's drain on met1 or met2. Left where global placement put them, these
+drivers stood up to 350 um from their pins, and 60 of the 136 output pins
+were joined to their drivers only through met3 or met4. ``scripts/pin_join.py``
+checks on the lane's GDS that every output pin holds diffusion with the
+layers up to its own; the SRAMs' outputs pass the same check.
+``scripts/gds_antenna.drc`` checks the ratios on each level's GDS with the
+lane's and the SRAMs' wires and gates included. Both run in ``make signoff``.
 
 Outline
 -------

@@ -22,8 +22,8 @@ synth_inputs = sha256sum $(rtl_$(1)) sdc/$(1)/func.sdc $(views_$(1)); \
 stage_inputs = sha256sum flow/common.mk flow/$(1)/config.mk sdc/$(1)/*.sdc $(addprefix flow/scripts/,$(2))
 scripts_floorplan_lane := scan_replace.tcl edge_pins.tcl lane_pins.tcl lane_pdn.tcl
 scripts_floorplan_binner := scan_replace.tcl edge_pins.tcl binner_pins.tcl binner_pdn.tcl binner_macros.tcl binner_tapcell.tcl
-scripts_place_lane := scan_stitch.tcl tie_padding.tcl post_detail_place.tcl
-scripts_place_binner := $(scripts_place_lane) binner_place.tcl
+scripts_place_lane := scan_stitch.tcl tie_padding.tcl post_detail_place.tcl pin_cells.tcl lane_place.tcl
+scripts_place_binner := scan_stitch.tcl tie_padding.tcl post_detail_place.tcl pin_cells.tcl binner_place.tcl
 scripts_cts_lane := tie_padding.tcl post_cts.tcl lane_cts.tcl lane_gate_drive.tcl
 scripts_cts_binner := tie_padding.tcl post_cts.tcl binner_cts.tcl
 scripts_route_lane := tie_padding.tcl pre_global_route.tcl post_global_route.tcl
@@ -106,13 +106,13 @@ binner-early: binner-synth
 	signoff run signoff/binner.toml --early $(call results,binner)/1_2_yosys.v --out build/signoff_binner_early
 
 # Hold, slew and setup ECO on the routed top, driven by flat timing of the
-# routed levels, after the antenna ECO at the lanes' pins: the top's ECO
+# routed levels: the top's ECO
 # variant starts from the base variant's final database. Keyed like the stages, on the routed top and lane and the scripts.
 ECO_FLAT := $(BUILD)/flat_eco
 eco_results := $(BUILD)/binner/results/sky130hd/binner/eco
 orfs_eco = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/binner/config.mk WORK_HOME=$(BUILD)/binner FLOW_VARIANT=eco
-eco_inputs = sha256sum flow/common.mk flow/binner/config.mk sdc/binner/*.sdc flow/scripts/eco.tcl flow/scripts/eco_antenna.tcl flow/scripts/timing_netlist.tcl \
+eco_inputs = sha256sum flow/common.mk flow/binner/config.mk sdc/binner/*.sdc flow/scripts/eco.tcl flow/scripts/timing_netlist.tcl \
   scripts/flat_timing.tcl scripts/spef_join.tcl scripts/worst_paths.tcl
 .PHONY: binner-eco
 binner-eco: binner-final
@@ -143,7 +143,6 @@ binner-eco: binner-final
 	  done; done; wait && \
 	  test $$(ls $(eco_results)/own_*.endpoints | wc -l) -eq 6 && \
 	  cat $(ECO_FLAT)/*.hold_endpoints $(eco_results)/own_*.endpoints > $(eco_results)/hold_endpoints && \
-	  $(orfs_eco) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_antenna.tcl RUN_LOG_NAME_STEM=eco_antenna run && \
 	  $(orfs_eco) ECO_ENDPOINTS=$(eco_results)/hold_endpoints RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
 	    RUN_LOG_NAME_STEM=eco run && \
 	  $(orfs_eco) do-finish do-gds && \

@@ -1,6 +1,7 @@
-# Top placement hook after global placement: the pool0 capture registers are
-# moved to the north strip between pool0's port 1 and the pool port pins, then
-# the scan chains are stitched by location.
+# Top placement hook after global placement: the lane inputs get their
+# buffers, the pool0 capture registers are moved to the north strip between
+# pool0's port 1 and the pool port pins, then the scan chains are stitched by
+# location.
 #
 # Global placement of binner_route_2 put pool0's 32 capture registers
 # (pool0/read_data) at the east end of the north strip, beside the pool port's
@@ -13,6 +14,59 @@
 # pool_data pins divides in that ratio, about 1.7 mm east of the pins.
 # pool1's registers lie beside both its port 1 and the pins and stay where
 # global placement puts them.
+
+# Lane input buffers
+# Every lane input but the clock gets a buf_8 fixed in the rows next to its
+# pin, and a tied one a tie cell of its own there, after global placement:
+# ahead of it, the flow's buffer removal would take the buffers out again,
+# and its repair stops on a net into a dont-touch pin. The lane's abstract
+# offers the top's antenna repair only 0.06 um2 of gate on such a pin,
+# against which wires of 300 to 870 um along the lane's edge stayed over the
+# limit with 67 diodes. The buffer's gate of 0.7425 um2 ends the long wire at
+# the top: with buf_4 (0.2475 um2) the repair at global routing left 15 of
+# them over, as it adds no second diode to a net. Its output joins the short
+# wire into the lane to diffusion on met1 or met2.
+source $::env(FLOW_SCRIPTS)/pin_cells.tcl
+
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set entries {}
+set count 0
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne "lane"} continue
+  foreach iterm [$lane getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} continue
+    set tie ""
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match *__conb_* [[[$driver getInst] getMaster] getName]]} {
+        set tie $driver
+      }
+    }
+
+    set buffered [odb::dbNet_create $block "lane_input_$count"]
+    $iterm disconnect
+    $iterm connect $buffered
+    if {$tie ne ""} {
+      set cell [odb::dbInst_create $block [[$tie getInst] getMaster] "lane_input_tie_$count"]
+      [$cell findITerm [[$tie getMTerm] getName]] connect $buffered
+      if {[llength [$net getITerms]] == 1} {
+        set old [$tie getInst]
+        odb::dbNet_destroy $net
+        odb::dbInst_destroy $old
+      }
+    } else {
+      set cell [odb::dbInst_create $block $buffer_master "lane_input_buffer_$count"]
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $buffered
+    }
+    set box [$iterm getBBox]
+    lappend entries [list $cell [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    incr count
+  }
+}
+place_against_pins $entries
 
 # Collar, box of its capture registers in um (x0 y0 x1 y1)
 set ::collar_capture_boxes {

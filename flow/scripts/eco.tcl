@@ -1,13 +1,13 @@
 # Hold and slew ECO on the routed top, driven by flat timing
 #
-# Reads the routed top (5_route.odb, after eco_antenna.tcl), the hold misses that flat timing
+# Reads the routed top (5_route.odb, a copy of the base variant's final
+# database), the hold misses that flat timing
 # found at the top's own endpoints (ECO_ENDPOINTS: lines of pin and slack),
 # and repairs them with a delay cell in front of each pin, where the slow
 # corner leaves the setup slack for it. Pins over the slew and capacitance
 # limits and setup misses at the slow corner are repaired as well. Only new
 # and resized cells move, and only their nets are routed again.
-# The routed top as the antenna ECO (eco_antenna.tcl) left it; the
-# parasitics are those of the routed top before it
+# Parasitics of the routed top before the ECO
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 # The platform's excluded cells stay excluded: without this line repair chose

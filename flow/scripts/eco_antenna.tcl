@@ -1,5 +1,8 @@
 # Antenna ECO on the routed top, before the hold ECO (eco.tcl)
 #
+# Outside the build: the binner-eco target of commit 2abc5b8 runs it, on a
+# top without the lane input buffers of binner_tapcell.tcl.
+#
 # Reads the routed top (5_route.odb of the eco variant, a copy of the base
 # variant's final database) and writes it back. The lanes' input pins carry
 # a gate area of 0.06 um2 in the lane's abstract. A wire from the broadcast
