@@ -80,23 +80,27 @@ level may leave the other a wire that these values would have to describe,
 and both directions across the edge are closed in the layout.
 
 Each lane input pin has a gate area of 0.06 um2 in the abstract
-(``ANTENNAGATEAREA 0.06``), as the SRAM views' run-time copies have, and the
-top drives every lane input except the clock and the tied ones from a
-``buf_4`` that is fixed in the rows next to the pin after global placement
-(``flow/scripts/binner_place.tcl``). The long wire at the top then ends on
-that buffer's gate, which the top's check and repair see, and the short wire
-into the lane is joined to the buffer's drain on met1 or met2.
+(``ANTENNAGATEAREA 0.06``), as the SRAM views' run-time copies have. The top
+drives every lane input but the clock from a ``buf_8``, or a tied input from
+a tie cell of its own, fixed in the rows next to the pin after global
+placement (``flow/scripts/binner_place.tcl``). The long wire at the top then
+ends on the buffer's gate of 0.7425 um2, which the top's check and repair
+see, and the short wire into the lane is joined to the buffer's drain on
+met1 or met2. The buffer is a ``buf_8`` rather than a smaller one because
+the flow's repair adds no second diode to a net, so the gate itself must
+carry the wires of up to 870 um along the lane's edge.
 
 Inside the lane, the driver of every output port (a ``buf_4`` port buffer or
 a tie cell) is fixed against its pin after global placement
 (``flow/scripts/lane_place.tcl``), so that the router joins the pin to the
-driver's drain on met1 or met2. Left where global placement put them, these
-drivers stood up to 350 um from their pins, and 60 of the 136 output pins
-were joined to their drivers only through met3 or met4. ``scripts/pin_join.py``
+driver's drain on met1 or met2. A driver far from its pin may be joined to
+it only through met3 or met4. ``scripts/pin_join.py``
 checks on the lane's GDS that every output pin holds diffusion with the
 layers up to its own; the SRAMs' outputs pass the same check.
 ``scripts/gds_antenna.drc`` checks the ratios on each level's GDS with the
-lane's and the SRAMs' wires and gates included. Both run in ``make signoff``.
+lane's and the SRAMs' wires and gates included. Both run in ``make signoff``,
+and they stand in for the sign-off command's antenna check, which reads a
+block only as its LEF states.
 
 Outline
 -------

@@ -133,3 +133,14 @@ ci_48057db,2026-12-26,both,make ci by .ci/run on a fresh clone with an empty HOM
 ci_2abc5b8,2026-12-26,both,make ci by .ci/run on a fresh clone with an empty HOME: exit 0 in 39 min beside a layout run,,,,,,,
 binner_eco_antenna_2,2026-12-26,binner,antenna ECO stage (eco_antenna.tcl of 2abc5b8: six rounds) on binner_route_12 base: 14 12 5 2 5 and 3 pins over in its rounds and none after the sixth; 77 cells added; 72 min; hold ECO started and not recorded; no GDS check or sign-off,,,,,,,
 lane_bench_3,2026-12-26,lane,lane testbench with the end mark 0xC0000000 and the record kind and op codes typed from the interface and plan: with RECORD_END declared logic [0:0] 8/8 runs FAIL (record 40000000 is neither a tile record nor the end mark) at 6 and 8 evaluators where the old testbench passed 8/8; 8/8 PASS without it at 6 and 8; signoff --only lock design bench coverage on the unchanged tree: 4 checks pass (PARTIAL),,,,,,,
+antenna_pin_values_1,2026-12-26,binner,check_antennas on u_lane0/state_write_data[2]'s net of binner_route_12 with values set on the lane's pin by odb: ANTENNAPARTIALMETALSIDEAREA 3000 on met2 and met3 left the ratio at bank0/_238_/B unchanged; ANTENNADIFFAREA 1.0 on met4 raised its met2 limit from 400 to 3000 (the layer is ignored),,,,,,,
+lane_route_6,2026-12-26,lane,final from the floorplan on the netlist of lane_route_5 with every output port's driver (128 buf_4 and 8 tie cells) fixed against its pin after global placement (farthest 12 um): 0 of 136 output pins without diffusion up to met2 (60 on lane_route_5); 0 router and 0 antenna violations; detailed route 16 min,0.27,0.00,,0,0,,
+signoff_lane_20,2026-12-26,lane,signoff --record on lane_route_6: SIGNOFF PASS (28 checks); mutants 28/30 and 18/20,0.186,,0.056,0,0,188827,21405 synthesized
+gds_antenna_3,2026-12-26,lane,scripts/gds_antenna.drc on the GDS of lane_route_6: no gate over a limit (highest 2710.3 against 2773.9 on met3),,,,,,,
+binner_buffer_trial_1,2026-12-26,binner,placement to global route on the views of lane_route_5 with a buf_4 fixed beside each lane input after global placement (468 and 0 ties): flow's repair at global route found 802 and left 21 nets over (15 into the new buffers); dont-touch buffers inserted at the floorplan stopped global placement (RSZ-3006); not kept,,,,,,,
+binner_route_13,2026-12-26,binner,final from synthesis on the views of lane_route_6 with a buf_8 (468) or a tie cell (12) fixed beside each lane input after global placement: global route 709 antenna violations then 894 jumpers and 3672 diodes and 0 left; detailed route 105 then 388 diodes and 0 left; 4060 diodes; detailed route 31 min; flow's setup -0.09 ns (pool0 read data) before the ECO; ECO 12 delay cells and 143 nets rerouted without the antenna stage,-0.09,-0.22,,0,0,,
+signoff_binner_22,2026-12-26,binner,signoff --record on binner_route_13 with its ECO: SIGNOFF PASS (30 checks); port skew 0.378 ns; clock pin slew 120 ps; mutants 27/30 and 17/20,0.231,0.000,0.080,0,0,379613,26516 synthesized
+gds_antenna_4,2026-12-26,binner,scripts/gds_antenna.drc on the ECO's GDS of binner_route_13: no gate over a limit (highest met1 395.4 against 400; met3 2955.5 against 2956.4; 3 threads under 10 min),,,,,,,
+port_budgets_6,2026-12-26,both,scripts/port_budgets.sh on lane_route_6 and binner_route_13 into a scratch file: every port within the lane's budgets (cmd_data -0.07 against -0.45; link_done -0.03 against -0.23); sdc/lane/budgets.tcl unchanged,,,,,,,
+ci_b4121fd,2026-12-26,both,make ci by .ci/run on a fresh clone with an empty HOME: exit 0 in 36 min beside the top's ECO and sign-off,,,,,,,
+own_checks_16,2026-12-26,both,own checks on lane_route_6 and binner_route_13 in three calls (lane checks before the top; top checks before and after its sign-off): all pass but skew (lane 247 top 548.5 flat 548.5 ps at ss; 204 at ff within); flat timing +0.231/+0.073; view_match 0/80 over 25 ps (largest -0.004); GDS antenna none over at either level; every output pin of the lane and both SRAMs joined at or below its layer; IR 0.110% both (top VSS 1.54 mV),0.231,0.000,0.073,,,,
