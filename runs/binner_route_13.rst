@@ -29,6 +29,11 @@ What changed
 - ``scripts/pin_join.py`` checks on a block's GDS that every output pin holds
   source or drain diffusion with the layers up to its own.
 
+Every input pin now has a gate area in the LEF that the top reads: the
+lane's 121 from its abstract writer, the SRAMs' 57 and 59 from their
+run-time copies, and all 1,311 input pins of sky130_fd_sc_hd in the kit's
+own LEF (counted by a script on the LEFs).
+
 Lane (lane_route_6)
 -------------------
 
