@@ -144,3 +144,4 @@ gds_antenna_4,2026-12-26,binner,scripts/gds_antenna.drc on the ECO's GDS of binn
 port_budgets_6,2026-12-26,both,scripts/port_budgets.sh on lane_route_6 and binner_route_13 into a scratch file: every port within the lane's budgets (cmd_data -0.07 against -0.45; link_done -0.03 against -0.23); sdc/lane/budgets.tcl unchanged,,,,,,,
 ci_b4121fd,2026-12-26,both,make ci by .ci/run on a fresh clone with an empty HOME: exit 0 in 36 min beside the top's ECO and sign-off,,,,,,,
 own_checks_16,2026-12-26,both,own checks on lane_route_6 and binner_route_13 in three calls (lane checks before the top; top checks before and after its sign-off): all pass but skew (lane 247 top 548.5 flat 548.5 ps at ss; 204 at ff within); flat timing +0.231/+0.073; view_match 0/80 over 25 ps (largest -0.004); GDS antenna none over at either level; every output pin of the lane and both SRAMs joined at or below its layer; IR 0.110% both (top VSS 1.54 mV),0.231,0.000,0.073,,,,
+ci_960b103,2026-12-26,both,make ci by .ci/run on a fresh clone with an empty HOME: exit 0 in 35 min on an idle machine,,,,,,,
